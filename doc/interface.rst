@@ -1,0 +1,383 @@
+depth_convert interface
+=======================
+
+This note gives what is seen at the ports and registers of ``depth_convert``,
+fully enough to build a testbench from. Formats, operations and the fit are in
+the plan, which this note follows. Bit ranges are written ``[msb:lsb]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 ns. Every port below except ``s_axi_*`` is timed on it.
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, 2.0 ns, derived from ``clk`` at the top and
+       phase-aligned (each ``axi_clk`` rising edge falls on a ``clk`` rising edge).
+   * - ``rst_n``
+     - in
+     - Core reset, synchronous to ``clk``, active low. Shared with the L2 slice
+       and the barrier issuer.
+   * - ``axi_resetn``
+     - in
+     - AXI reset, synchronous to ``axi_clk``, active low.
+
+Both resets are sampled on the rising edge of their own clock. We call the
+first edge at which a reset is sampled low edge A, and the first later edge at
+which it is sampled high edge B.
+
+* Every ``valid`` and ``ready`` output of the reset's domain falls just after
+  edge A and stays low until just after edge B + 1, so no handshake completes
+  from edge A + 1 to edge B + 1. A handshake on edge A is the last one before
+  the reset and is dropped with everything else in flight.
+* ``rst_n`` must be sampled low on at least 4 consecutive ``clk`` edges.
+  ``axi_resetn`` must be sampled low on at least 2 consecutive ``axi_clk``
+  edges. The plan derives both lengths.
+* A core reset alone drops every descriptor in flight without a completion,
+  clears the queue, the counters and the clk-domain copy of the surface table,
+  and abandons a surface-table load that was waiting. The L2 slice drops its
+  own outstanding responses on the same reset.
+* An AXI reset alone returns every AXI register to zero, which clears
+  ``CONTROL.intake_enable``, so ``barrier_desc_ready`` stays low until software
+  sets it again. Descriptors already accepted finish normally, with the
+  addresses of the clk-domain copy of the surface table, which the AXI reset
+  does not touch. An AXI write waiting for its response is abandoned.
+
+Handshakes
+----------
+
+Every interface except AXI4-Lite uses ``valid`` and ``ready``. A beat
+transfers on a rising ``clk`` edge at which both are high. Once ``valid`` is
+high, it stays high and the data stays stable until the transfer. A sender
+never waits for ``ready`` before raising ``valid``. The block keeps these rules
+on its outputs and assumes them on its inputs.
+
+* The block sustains one transfer per cycle on every port with ``ready`` held
+  high.
+* Every ``valid``, data and strobe output of the block comes from a register.
+  Every ``ready`` output of the block comes from a register.
+
+L2 ports
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - A request is offered.
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - The L2 slice takes the request.
+   * - ``l2_req_data``
+     - out
+     - 40
+     - ``[39]`` write, ``[38:36]`` number of beats minus one,
+       ``[35:0]`` sector address of the first beat (32-byte sectors).
+   * - ``l2_rd_valid``
+     - in
+     - 1
+     - A read beat is returned.
+   * - ``l2_rd_ready``
+     - out
+     - 1
+     - The block takes the read beat.
+   * - ``l2_rd_data``
+     - in
+     - 256
+     - One 32-byte sector. Byte ``b`` of the sector is ``[8b+7:8b]``.
+   * - ``l2_wr_valid``
+     - out
+     - 1
+     - A write beat is offered.
+   * - ``l2_wr_ready``
+     - in
+     - 1
+     - The L2 slice takes the write beat.
+   * - ``l2_wr_data``
+     - out
+     - 256
+     - One 32-byte sector, bytes as for read data.
+   * - ``l2_wr_strb``
+     - out
+     - 32
+     - Byte enables. All ones with every beat, because the block writes only
+       whole sectors, and zero while ``l2_wr_valid`` is low.
+
+A request covers ``beats`` consecutive sectors from its address, in increasing
+order. L2 rules that the block relies on:
+
+* Read beats return in request order, each request's beats in address order.
+* The beats of a write follow on ``l2_wr_*`` in the order of the write
+  requests. The block offers a write beat only after its request has
+  transferred, so a beat never precedes its request.
+* A write is visible to every later request once its last beat has transferred.
+
+The block issues at most one request per cycle. Its request sizes are 2 and 8
+beats.
+
+Barrier descriptors and completions
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``barrier_desc_valid``
+     - in
+     - 1
+     - A descriptor is offered.
+   * - ``barrier_desc_ready``
+     - out
+     - 1
+     - The block takes the descriptor. Low while ``CONTROL.intake_enable`` is
+       0, while a surface-table load is pending, while the queue is full, and
+       in reset.
+   * - ``barrier_desc_data``
+     - in
+     - 64
+     - Descriptor, below.
+   * - ``barrier_done_valid``
+     - out
+     - 1
+     - A completion is offered.
+   * - ``barrier_done_ready``
+     - in
+     - 1
+     - The issuer takes the completion.
+   * - ``barrier_done_data``
+     - out
+     - 16
+     - Completion, below.
+
+Descriptor format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[1:0]``
+     - source
+     - Layout the tile is in: 0 P, 1 X, 2 T. Code 3 is reserved.
+   * - ``[3:2]``
+     - destination
+     - Layout wanted, coded as source.
+   * - ``[5:4]``
+     - surface
+     - Entry of the surface table that gives the base addresses.
+   * - ``[7:6]``
+     - reserved
+     - Written as zero, ignored.
+   * - ``[31:8]``
+     - tile
+     - Tile index within the surface.
+   * - ``[43:32]``
+     - tag
+     - Returned in the completion.
+   * - ``[63:44]``
+     - reserved
+     - Written as zero, ignored.
+
+Completion format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[11:0]``
+     - tag
+     - The descriptor's tag.
+   * - ``[13:12]``
+     - layout
+     - Layout the tile is in now, coded as in the descriptor.
+   * - ``[15:14]``
+     - status
+     - 0 converted; 1 no traffic, because the source was already the
+       destination; 2 fit failed, the tile stays in its source layout and
+       nothing was written; 3 rejected, because a layout code was 3.
+
+Completions leave in the order in which descriptors were accepted. The queue
+holds 64 descriptors.
+
+Same tile
+~~~~~~~~~
+
+Two descriptors are for the same tile when their surface and tile fields are
+equal.
+
+* A descriptor whose tile has an older descriptor still in flight is held.
+  Its reads are issued only after the youngest such older descriptor has formed
+  its completion, which is after that descriptor's last write beat has
+  transferred. Results are as if the descriptors ran one at a time.
+* A held descriptor takes its source layout from the completion of the
+  youngest older descriptor for its tile (the reported layout), not from its
+  own source field. If that layout equals its destination, it completes with
+  status 1 and no L2 traffic. A rejected completion (status 3) passes no
+  layout on.
+* After a re-fit (destination P) of a tile, the issuer may present another
+  descriptor for that tile only in the cycle after it has taken the re-fit's
+  completion, and names in it the layout that completion reports. A descriptor
+  already accepted is covered by the first two rules. One presented but not yet
+  taken when the re-fit completes is outside this rule, and the block would
+  convert it from its stated source.
+* Descriptors for different tiles may overlap in any order inside the block.
+  Their L2 requests for one tile never interleave with a write of the same tile
+  in flight.
+
+Pass-through stage
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``pass_in_data``
+     - in
+     - 512
+     - Texture partition's L2 return data, from the north edge.
+   * - ``pass_in_ctrl``
+     - in
+     - 24
+     - Its control bits.
+   * - ``pass_out_data``
+     - out
+     - 512
+     - ``pass_in_data`` delayed by exactly one ``clk`` cycle, to the south edge.
+   * - ``pass_out_ctrl``
+     - out
+     - 24
+     - ``pass_in_ctrl`` delayed by exactly one cycle. Zero from edge A + 1 of
+       a core reset until edge B + 1.
+
+The stage is always enabled and is not clock gated.
+
+AXI4-Lite
+---------
+
+The AXI4-Lite port is a subordinate with 12-bit addresses and 32-bit data on
+``axi_clk``: ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
+
+* The port handles one write and one read at a time. A write takes its address
+  and data together: ``s_axi_awready`` and ``s_axi_wready`` rise in the same
+  cycle, once both valids are high.
+* ``s_axi_bresp`` and ``s_axi_rresp`` are always 0 (OKAY). Unmapped addresses
+  read as zero and ignore writes. Address bits ``[1:0]`` are ignored.
+* Byte strobes apply to every writable register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - CONTROL
+     - RW
+     - ``[0]`` intake_enable. While 0, ``barrier_desc_ready`` is low.
+   * - 0x004
+     - STATUS
+     - RO
+     - ``[0]`` busy: a descriptor is accepted and has not formed its
+       completion. ``[1]`` load_pending: a surface-table load waits.
+   * - 0x008
+     - TILES_DONE
+     - RO
+     - Completions formed since the core reset, modulo 2^32.
+   * - 0x00C
+     - FITS_FAILED
+     - RO
+     - Completions with status 2 since the core reset, modulo 2^32.
+   * - 0x010 + 8s
+     - DEPTH_BASE s
+     - RW
+     - Surface s, s = 0 to 3: depth base address in 256-byte units.
+   * - 0x014 + 8s
+     - STENCIL_BASE s
+     - RW
+     - Surface s: stencil base address in 64-byte units.
+
+The counters follow completions in the cycle after they form, plus the
+crossing of one ``axi_clk`` cycle, so a read that follows a completion by three
+``axi_clk`` cycles sees it counted.
+
+Surface-table writes
+~~~~~~~~~~~~~~~~~~~~
+
+The descriptors use a clk-domain copy of the eight base registers. A write to
+any DEPTH_BASE or STENCIL_BASE register updates the register and then loads
+the copy as follows, before its write response:
+
+1. ``barrier_desc_ready`` falls, and descriptors already accepted run to
+   their completions with the old copy.
+2. When no descriptor is in flight, the whole copy is loaded from the eight
+   registers at once.
+3. Intake reopens (if ``intake_enable`` is 1), and ``s_axi_bvalid`` rises.
+
+So every descriptor accepted after the write response uses the new base,
+and every descriptor accepted before it uses the old one. A core reset
+clears the copy to zero. An AXI reset loads nothing: the copy keeps its bases,
+and software writes the table again before it sets ``intake_enable``.
+
+Addresses
+~~~~~~~~~
+
+For a descriptor with surface ``s`` and tile ``t``:
+
+* depth slot: 256 bytes, sector address
+  ``(((DEPTH_BASE s + t) mod 2^33) * 8 + beat)`` for beats 0 to 7;
+* stencil block: 64 bytes, sector address
+  ``(((STENCIL_BASE s + t) mod 2^35) * 2 + beat) mod 2^36`` for beats 0 and 1.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable, 0 in functional mode. Also the test enable of every clock
+       gate.
+   * - ``scan_in``
+     - in
+     - 8
+     - Chain inputs; chain 0 holds the ``axi_clk`` flops, chains 1 to 7 the
+       ``clk`` flops.
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs. Tied low in the RTL and connected by scan insertion.

@@ -1,0 +1,350 @@
+depth_convert plan
+==================
+
+``depth_convert`` converts 8x8 depth-stencil tiles between three memory
+layouts when the graphics pipe reaches a resource barrier. It sits in the
+memory partition beside one L2 slice, and the chip has 16 of them. It is one
+flat ASAP7 block on a 1.0 GHz core clock ``clk``, with an AXI4-Lite register
+port on the 500 MHz ``axi_clk``, six SRAM macros and a 536-bit pass-through
+register stage for the texture partition's return bus. The ports and registers
+are given in the interface note. This plan is the specification: where it
+gives a number, that number binds the RTL, the model and the testbench.
+
+Layouts
+-------
+
+A tile owns a 256-byte depth slot at ``DEPTH_BASE s * 256 + tile * 256`` and
+a 64-byte stencil block at ``STENCIL_BASE s * 64 + tile * 64``. A pixel is
+``(x, y)`` with x the column and y the row, both 0 to 7, and its raster index
+is ``i = 8y + x``. Depth is 24 bits and stencil 8 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Code
+     - Depth slot
+     - Stencil
+   * - P, plane-encoded
+     - 0
+     - 512-bit record in beats 0 and 1; beats 2 to 7 unused
+     - stencil block
+   * - X, expanded
+     - 1
+     - 64 D24S8 words in Morton order
+     - inside the depth words
+   * - T, texture
+     - 2
+     - 64 words in raster order, depth zero-extended to 32 bits
+     - stencil block
+
+Words and beats
+~~~~~~~~~~~~~~~
+
+A slot is 64 words of 32 bits. Word ``w`` sits in beat ``w / 8`` at bits
+``[32(w mod 8)+31 : 32(w mod 8)]``.
+
+* X: the word of pixel (x, y) is ``m = {y2, x2, y1, x1, y0, x0}``, the Morton
+  interleave with y in the odd bits. The word is ``{stencil, depth}``. So beat
+  ``(y2, x2, y1)`` holds the 4x2 block of columns ``4 x2`` to ``4 x2 + 3`` and
+  rows ``4 y2 + 2 y1`` and ``4 y2 + 2 y1 + 1``.
+* T: the word of pixel (x, y) is ``i = 8y + x``, so beat y is row y. The word
+  is ``{8'h00, depth}`` when written. Bits ``[31:24]`` are ignored when read.
+* Stencil block: byte ``i`` is the stencil of pixel i. Beat 0 holds rows 0 to
+  3, beat 1 rows 4 to 7.
+
+Plane record
+~~~~~~~~~~~~
+
+The P record is 512 bits, beat 0 being bits ``[255:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[96p+31 : 96p]``
+     - plane p, p = 0 to 3: c0, unsigned 24.8 fixed point
+   * - ``[96p+63 : 96p+32]``
+     - plane p: gx, two's complement 24.8
+   * - ``[96p+95 : 96p+64]``
+     - plane p: gy, two's complement 24.8
+   * - ``[384+2i+1 : 384+2i]``
+     - selector of pixel i: the plane that gives its depth
+
+A plane gives pixel (x, y) the depth
+
+``clamp(floor((c0 + x * gx + y * gy + 0x80) / 256), 0, 0xFFFFFF)``
+
+with the sum taken exactly (it needs 36 bits, signed). Any record decodes:
+every selector value names a plane, and every plane value is used as it
+stands. Planes that the fit did not use are written as zero.
+
+Operations
+----------
+
+A descriptor names a source and a destination layout. The L2 traffic for one
+tile, in 32-byte beats, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Reads, in order
+     - Writes, in order
+   * - P to X (expand)
+     - record (2), stencil (2)
+     - depth slot (8)
+   * - P to T
+     - record (2)
+     - depth slot (8)
+   * - X to T (texture)
+     - depth slot (8)
+     - depth slot (8), stencil (2)
+   * - T to X
+     - depth slot (8), stencil (2)
+     - depth slot (8)
+   * - X to P (re-fit)
+     - depth slot (8)
+     - record (2), stencil (2); nothing if the fit fails
+   * - T to P
+     - depth slot (8)
+     - record (2); nothing if the fit fails
+
+Each parenthesised group is one request. A descriptor whose source equals its
+destination completes with status 1 and no traffic. One with a layout code of
+3 completes with status 3 and no traffic. P to T leaves the stencil block as
+it is, because P and T share its format. P to P, X to X and T to T are the
+status 1 case.
+
+Re-fit
+------
+
+The fit works on the 64 depth values ``d[i]`` and runs up to four
+iterations k = 0 to 3, starting with every pixel uncovered:
+
+1. If every pixel is covered, the fit has succeeded with k planes.
+2. The seed is the uncovered pixel with the lowest raster index, at
+   ``(sx, sy)``.
+3. Far end of the row: ``fx = 7`` when pixel (7, sy) is uncovered and is not
+   the seed. Otherwise fx is the end of the row farther from the seed:
+   7 when ``sx <= 3``, else 0. The column's ``fy`` follows the same rule with
+   pixel (sx, 7).
+4. Distances ``dx = fx - sx`` and ``dy = fy - sy`` are signed, with magnitude
+   1 to 7.
+5. ``gx = round((d[far row] - d[seed]) * 256 / dx)`` and likewise gy with the
+   column's far end, rounded to nearest with ties away from zero. A quotient
+   of this form never ends in exactly one half for a divisor of 1 to 7, so
+   the tie rule is never reached.
+6. ``c0 = d[seed] * 256 - gx * sx - gy * sy``.
+7. If gx or gy lies outside -2^31 to 2^31 - 1, or c0 outside 0 to 2^32 - 1,
+   the fit fails. A gradient can overflow only at a distance of 1 (for
+   example, seed 0 and far end 0xFFFFFF).
+8. Plane k is (c0, gx, gy). Every uncovered pixel whose depth equals the
+   plane's value for it becomes covered, with selector k. A pixel keeps the
+   first plane that covers it.
+
+The seed always equals its own plane's value, so each iteration covers at
+least one pixel. After the fourth iteration the fit succeeds if every pixel is
+covered and fails otherwise. A failed fit leaves the tile in its source layout,
+writes nothing, and completes with status 2. Some two-plane tiles still fail,
+for example a tile split along its diagonal: each seed's row and column far
+ends lie on the other surface, so every iteration covers few pixels.
+
+Throughput
+----------
+
+The L2 write bus carries one beat per cycle, and it sets both targets. With
+L2 returning a read beat every cycle and every ready high:
+
+* P to X writes 8 beats a tile and reads 4, so a stream of them needs 8
+  cycles a tile.
+* X to T writes 10 beats a tile and reads 8, so it needs 10 cycles a tile.
+
+Reads for later descriptors are issued while earlier ones write, so read
+latency is hidden once the stream runs.
+
+Pipeline
+--------
+
+Descriptors enter a 64-entry queue, one entry for each staging slot. Three
+engines walk the queue in order:
+
+* The read engine issues the reads of the oldest entry that has none issued
+  yet, unless an older entry for the same tile is still in flight. The
+  returned beats land in the entry's staging slot (the stencil of T to X in
+  the plane store).
+* The convert engine takes the oldest entry whose reads have all landed, runs
+  its converter, and queues its write request and beats.
+* Completion forms, in order, when the last write beat of an entry has
+  transferred, or when the entry needs no write. Forming frees the entry,
+  passes the reported layout to younger entries for the same tile, and releases
+  the one that was held.
+
+Re-fit iteration
+~~~~~~~~~~~~~~~~
+
+One iteration, from the seed's read to the coverage update, takes
+``9 + ceil(8 / LANES)`` cycles, which the requirements bound by
+``10 + 8 / LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - coverage OR, find-first and encode of the seed
+   * - 1
+     - three pixel reads: seed, far end of its row, far end of its column
+   * - 2
+     - the two differences and signed distances
+   * - 3 to 5
+     - the two divisions, rounded
+   * - 6
+     - c0 and the range checks
+   * - 7
+     - plane into the lanes' plane registers
+   * - 8 on
+     - test pass, LANES rows a cycle for ``ceil(8 / LANES)`` cycles,
+       overlapped with the two-cycle lane latency
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - cycles an iteration
+     - 13
+     - 12
+     - 11
+     - 11
+     - 11
+     - 11
+     - 10
+   * - bound
+     - 14
+     - 12.67
+     - 12
+     - 11.6
+     - 11.33
+     - 11.14
+     - 11
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macros
+     - Word
+     - Holds
+   * - staging bank 0
+     - 2 x ``fakeram_256x128``
+     - 256 bits
+     - slot i at words 4i to 4i + 3
+   * - staging bank 1
+     - 2 x ``fakeram_256x128``
+     - 256 bits
+     - slot i at words 4i to 4i + 3
+   * - plane store
+     - 2 x ``fakeram_256x64``
+     - 128 bits
+     - slot i at words 4i to 4i + 3: the stencil block of a T to X tile
+
+Each macro sits behind a wrapper that registers its inputs and its read data,
+so a read presented in cycle c returns its data in cycle c + 3.
+
+Staging holds one 256-byte slot for each queue entry. Beats arrive one a cycle
+and a bank takes one access a cycle, so a holding register pairs consecutive
+beats and each pair is written to both banks in one cycle:
+
+* X beat ``(y2, x2, y1)`` goes to bank ``x2 XOR y1`` at slot word
+  ``(y2, y1)``. One read of both banks at slot word k then returns rows 2k and
+  2k + 1 whole.
+* T beat r goes to bank ``r[0]`` at slot word ``r[2:1]``, again rows 2k and
+  2k + 1 at slot word k.
+* The record goes to slot word 0 and the stencil block of P to X to slot word
+  1, beat 0 in bank 0.
+
+X to T then takes 4 pair writes and 4 pair reads, 8 bank cycles of its 10,
+and P to X takes 2 pair writes and 2 pair reads of its 8. Pair writes win over
+reads. SRAM contents are never reset: valid state lives in flops.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk``
+     - 1.0 ns
+     - everything except the AXI registers
+   * - ``axi_clk``
+     - 2.0 ns
+     - ``axi_registers``
+
+The two clocks are related and every crossing is timed as synchronous. The
+crossings are:
+
+* intake enable and the eight surface registers, AXI to core: levels, stable
+  for at least two ``clk`` cycles, since they change only on ``axi_clk``
+  edges;
+* the table load request and its acknowledge: each a toggle that flips once
+  per request, so at most once every two ``clk`` cycles, cleared by both
+  resets on both sides;
+* the counters and status bits, core to AXI: read by ``axi_clk`` registers as
+  levels.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each passes one register of its
+own clock, and that register's copies drive the logic. A handshake completes
+only while that register is high, which keeps every port quiet from one edge
+after the reset is sampled low.
+
+Minimum lengths:
+
+* ``rst_n``: every core register clears at the first edge at which the
+  registered reset is low, one cycle after edge A. The load toggles on the
+  AXI side are cleared by the core reset too, and they see it only on an
+  ``axi_clk`` edge, which comes at most two ``clk`` cycles later. So the reset
+  must be sampled low on 1 + 2 = 3 edges, and we require 4 to cover the L2
+  slice's own register stage.
+* ``axi_resetn``: every AXI register clears one ``axi_clk`` edge after it is
+  sampled low, and the core side's load toggle sees the AXI reset at the next
+  ``clk`` edge. Two ``axi_clk`` edges cover both.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - scan_en
+   * - func
+     - ``clk`` 1.0 ns, ``axi_clk`` 2.0 ns
+     - 0 by case analysis
+   * - shift
+     - both 10 ns
+     - free, 4.0 ns input delay
+
+Full scan uses 8 chains: chain 0 holds the ``axi_clk`` flops and chains 1 to 7
+the ``clk`` flops, so no chain needs a lockup latch. Every clock gate is an
+ASAP7 ICG behind ``clock_gate``, with its test enable on ``scan_en``. We gate
+register-file rows, lane stages, queue entries and converter buffers. The
+pass-through stage is not gated.
