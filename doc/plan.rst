@@ -348,3 +348,138 @@ the ``clk`` flops, so no chain needs a lockup latch. Every clock gate is an
 ASAP7 ICG behind ``clock_gate``, with its test enable on ``scan_en``. We gate
 register-file rows, lane stages, queue entries and converter buffers. The
 pass-through stage is not gated.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+     - Planned cells
+   * - ``tile_sequencer``
+     - 64-entry descriptor queue, read, convert and completion engines,
+       same-tile hold, clk-domain copy of the surface table, counters
+     - 6,000
+   * - ``l2_port``
+     - request arbiter, write-beat mux, port registers and skid buffers
+     - 1,500
+   * - ``staging_buffer``
+     - four ``sram_256x128`` in two banks, beat pairing
+     - 1,800
+   * - ``plane_store``
+     - two ``sram_256x64``
+     - 500
+   * - ``swizzle_converter``
+     - Morton and raster reordering, stencil split and merge, register-file
+       load
+     - 2,500
+   * - ``expand_converter``
+     - record decode for the lanes, lane results into X or T beats
+     - 2,000
+   * - ``pack_converter``
+     - fit result into record and stencil beats
+     - 1,000
+   * - ``gradient_fit``
+     - seed, far ends, division, c0, range checks, coverage and selectors
+     - 3,000
+   * - ``pixel_regfile``
+     - 8 rows of 192 bits, LANES row read ports, three pixel read ports, one
+       row write port
+     - 17,000
+   * - ``plane_lane``
+     - LANES copies, each evaluating one row of eight pixels a cycle
+     - 14,000 at 4
+   * - ``axi_registers``
+     - AXI4-Lite registers on ``axi_clk``
+     - 1,500
+   * - ``pass_stage``
+     - 536 flops, always enabled
+     - 1,200
+
+LANES, 2 to 8, moves the size most. It is set once, at the first synthesis,
+to bring the placed design nearest 50,000 cells.
+
+Floorplan
+---------
+
+The outline is 1.5:1 with the long edges north and south. Its size comes from
+48% utilization at the first synthesis: with about 7,000 um2 of cells and
+7,022 um2 of macros (four 16.72 x 84 um and two 16.72 x 42 um), the core is
+near 210 x 140 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - L2 strip
+     - west edge, x 0 to 15, full height
+     - L2 port registers and the write-beat mux
+   * - macro row
+     - south, y 0 to 84, x 15 to 127
+     - S0 (FN), channel C0, S1 (N), S2 (FN), channel C1, S3 (N), plane store
+       P0 over P1 (FN); the swizzle converter in C0 and C1
+   * - datapath
+     - north strip over the macro row, y 84 to 140
+     - expand converter, register file and lanes, west to east
+   * - fit column
+     - x 127 to 174, full height
+     - gradient fit, pack converter, tile sequencer, east end of the lanes
+   * - pass band
+     - east edge, x 174 to 209, full height
+     - pass registers at mid-height, barrier and AXI4-Lite logic near the
+       east pins
+
+The L2 strip, five macro columns (P0 and P1 share one) and two channels add
+up to 15 + 5 x 16.72 + 2 x 14 = 126.6 um, so the row ends near x = 127. The
+channels are 14 um, the narrowest that still gets taps, and each holds one
+bank's wrapper registers (about 530 flops) beside the macros whose pins face
+into it. Macros stay N or FN, never rotated, because their pins lie on one M4
+edge. The pass band sits at the east edge so that its 536 wires stay out of
+the vertical tracks between the L2 strip, the register file and the lanes.
+
+Pins: west and east on M4 and M6, north and south on M5 and M7. The pass pins
+sit at the same x on both edges, so stacked instances abut, and the clock pins
+sit together near the middle of the north edge, outside the band.
+
+Power and timing
+----------------
+
+Signals route on M2 to M7. The grid has M1 rails and straps on M5 to M9, with
+the supply pins on the M9 straps. At TT we expect 15.6 mW in the macros
+(3.0 mW for each 256x128 and 1.8 mW for each 256x64) and about 30 mW of logic,
+so the static drop must stay below 3% of 0.7 V, which is 21 mV, on each rail.
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV,
+30 ps of setup and 8 ps of hold uncertainty. The SRAMs have only a typical
+view and take a 10% derate. Their 218 ps clock-to-output is caught by the
+wrapper register, and their 50 ps hold is met by clocking the macros about
+60 ps ahead of the register sinks. LVT is the base flavour for the flops and
+clock buffers, and SLVT is used where slack needs it, at most 28% of the
+cells.
+
+Port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+   * - ``l2_*``
+     - 450 ps
+   * - ``barrier_*``
+     - 400 ps
+   * - ``s_axi_*``, ``axi_resetn``
+     - 1.0 ns on ``axi_clk``
+   * - ``pass_*``
+     - 500 ps
+   * - ``rst_n``
+     - 500 ps
+   * - every port in shift
+     - 4.0 ns
+
+Each port is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 4 fF.
+No register-file read or write has a multicycle or false path.
