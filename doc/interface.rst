@@ -234,12 +234,17 @@ equal.
   own source field. If that layout equals its destination, it completes with
   status 1 and no L2 traffic. A rejected completion (status 3) passes no
   layout on.
-* After a re-fit (destination P) of a tile, the issuer may present another
-  descriptor for that tile only in the cycle after it has taken the re-fit's
-  completion, and names in it the layout that completion reports. A descriptor
-  already accepted is covered by the first two rules. One presented but not yet
-  taken when the re-fit completes is outside this rule, and the block would
-  convert it from its stated source.
+* After a re-fit (destination P) of a tile, whose outcome the issuer cannot
+  know in advance, the issuer presents the next descriptor for that tile only
+  after it has taken the re-fit's completion, and names in it the layout that
+  the completion reports. Where an issuer breaks this rule and the block
+  accepts the descriptor while the re-fit is still in flight, the two rules
+  above apply. A descriptor that waits at the port until after the re-fit's
+  completion has formed is converted from its stated source.
+* A rejected descriptor (a source or destination code of 3, both included)
+  reports its own source field as the layout. Descriptors held behind it take
+  the layout of the youngest older non-rejected completion for the tile, or
+  their own source field where there is none.
 * Descriptors for different tiles may overlap in any order inside the block.
   Their L2 requests for one tile never interleave with a write of the same tile
   in flight.

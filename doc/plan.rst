@@ -149,7 +149,12 @@ least one pixel. After the fourth iteration the fit succeeds if every pixel is
 covered and fails otherwise. A failed fit leaves the tile in its source layout,
 writes nothing, and completes with status 2. Some two-plane tiles still fail,
 for example a tile split along its diagonal: each seed's row and column far
-ends lie on the other surface, so every iteration covers few pixels.
+ends lie on the other surface, so every iteration covers few pixels. A
+one-plane tile can also need several planes when its gradients are
+fractional, because rounding the derived gradient moves the plane by part of
+a depth unit. The one-plane tile with gx = gy = 100 (24.8) packs in at most
+three planes when c0 is a whole depth unit, and some fractions of c0 make it
+fail.
 
 Throughput
 ----------
