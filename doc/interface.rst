@@ -42,13 +42,16 @@ which it is sampled high edge B.
   edges. The plan derives both lengths.
 * A core reset alone drops every descriptor in flight without a completion,
   clears the queue, the counters and the clk-domain copy of the surface table,
-  and abandons a surface-table load that was waiting. The L2 slice drops its
+  and abandons a surface-table load that was waiting. The AXI base write that
+  asked for that load then gets its OKAY response with nothing loaded, so
+  software writes the table again after a core reset. The L2 slice drops its
   own outstanding responses on the same reset.
 * An AXI reset alone returns every AXI register to zero, which clears
   ``CONTROL.intake_enable``, so ``barrier_desc_ready`` stays low until software
   sets it again. Descriptors already accepted finish normally, with the
   addresses of the clk-domain copy of the surface table, which the AXI reset
-  does not touch. An AXI write waiting for its response is abandoned.
+  does not touch. A base write waiting for its table load loses its load and
+  gets no response, and the AXI reset also ends that transaction.
 
 Handshakes
 ----------

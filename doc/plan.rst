@@ -167,7 +167,11 @@ L2 returning a read beat every cycle and every ready high:
 * X to T writes 10 beats a tile and reads 8, so it needs 10 cycles a tile.
 
 Reads for later descriptors are issued while earlier ones write, so read
-latency is hidden once the stream runs.
+latency is hidden once the stream runs. The sequencer tracks 16 outstanding
+read requests, which covers an L2 read latency of about 50 cycles for an
+expand stream (two requests a tile) and more for a texture stream (one
+request a tile). Beyond that the expand rate falls below one tile in 8
+cycles.
 
 Pipeline
 --------
