@@ -59,20 +59,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=ops",
-      "+test=fit",
-      "+test=hazard",
-      "+test=mixed_random +seed=1",
-      "+test=mixed_ready",
-      "+test=surface_change",
-      "+test=reset_core +seed=2",
-      "+test=reset_axi +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=workload",
-      "+test=refit",
-      "+test=axi"
+      "+test=ops +seed=1",
+      "+test=fit +seed=2",
+      "+test=hazard +seed=3",
+      "+test=mixed_random +seed=4",
+      "+test=mixed_ready +seed=5",
+      "+test=surface_change +seed=6",
+      "+test=reset_core +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_axi +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=workload +seed=10",
+      "+test=refit +seed=11",
+      "+test=axi +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

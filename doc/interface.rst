@@ -333,9 +333,16 @@ The AXI4-Lite port is a subordinate with 12-bit addresses and 32-bit data on
      - RW
      - Surface s: stencil base address in 64-byte units.
 
-The counters follow completions in the cycle after they form, plus the
-crossing of one ``axi_clk`` cycle, so a read that follows a completion by three
-``axi_clk`` cycles sees it counted.
+Unused register bits read as zero and ignore writes. The base registers are
+writable on all 32 bits.
+
+Timing seen at the registers:
+
+* ``barrier_desc_ready`` follows a write of ``CONTROL.intake_enable``, or an
+  AXI reset, within 6 ``clk`` cycles of the write's handshake or of edge A.
+* A completion is counted in TILES_DONE (and FITS_FAILED) within 7 ``clk``
+  cycles of its handshake on ``barrier_done``, measured to the address
+  handshake of the read.
 
 Surface-table writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -350,10 +357,13 @@ the copy as follows, before its write response:
    registers at once.
 3. Intake reopens (if ``intake_enable`` is 1), and ``s_axi_bvalid`` rises.
 
-So every descriptor accepted after the write response uses the new base,
-and every descriptor accepted before it uses the old one. A core reset
-clears the copy to zero. An AXI reset loads nothing: the copy keeps its bases,
-and software writes the table again before it sets ``intake_enable``.
+A descriptor accepted before the write's address and data handshake uses the
+old bases, and one accepted after the write response uses the new ones. One
+accepted in between uses either, and all eight of its bases come from one
+table. A core reset clears the copy to zero. An AXI reset loads nothing, so
+the copy keeps its bases (an AXI reset during a pending load leaves either the
+old or the new table, never a mix), and software writes the table again
+before it sets ``intake_enable``.
 
 Addresses
 ~~~~~~~~~

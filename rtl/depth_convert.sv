@@ -159,6 +159,7 @@ module depth_convert #(
   l2_port u_l2_port (
     .clk                  (clk),
     .rst_n                (port_rst_n),
+    .reset_pin_n          (rst_n),
     .scan_en              (scan_en),
     .l2_req_valid         (l2_req_valid),
     .l2_req_ready         (l2_req_ready),
@@ -214,6 +215,7 @@ module depth_convert #(
   tile_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .reset_pin_n         (rst_n),
     .scan_en             (scan_en),
     .axi_rst_n           (axi_rst_n),
     .intake_enable       (intake_enable),
@@ -420,6 +422,7 @@ module depth_convert #(
   gradient_fit #(.LANES(LANES)) u_fit (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .reset_pin_n       (rst_n),
     .scan_en           (scan_en),
     .start             (fit_start),
     .busy              (fit_busy),

@@ -4,6 +4,7 @@ module gradient_fit #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 reset_pin_n,   // checks only
   input  logic                 scan_en,
   input  logic                 start,
   output logic                 busy,
@@ -441,7 +442,7 @@ module gradient_fit #(
     end else begin
       iteration_cycles <= iteration_cycles + 1;
     end
-    if (rst_n & step[0] & ~start) begin
+    if (rst_n & reset_pin_n & step[0] & ~start) begin
       assert (LANES * iteration_cycles <= 10 * LANES + 8);
     end
   end

@@ -4,6 +4,7 @@ module l2_port #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_pin_n,             // checks only
   input  logic         scan_en,
 
   output logic         l2_req_valid,
@@ -48,6 +49,7 @@ module l2_port #(
   small_fifo #(.WIDTH(39), .DEPTH(2)) u_read_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .reset_pin_n (reset_pin_n),
     .scan_en   (scan_en),
     .push      (read_request_push),
     .push_data (read_request_data),
@@ -60,6 +62,7 @@ module l2_port #(
   small_fifo #(.WIDTH(39), .DEPTH(4)) u_write_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .reset_pin_n (reset_pin_n),
     .scan_en   (scan_en),
     .push      (write_request_push),
     .push_data (write_request_data),
@@ -141,6 +144,7 @@ module l2_port #(
   small_fifo #(.WIDTH(258), .DEPTH(BEATS)) u_beats (
     .clk       (clk),
     .rst_n     (rst_n),
+    .reset_pin_n (reset_pin_n),
     .scan_en   (scan_en),
     .push      (push),
     .push_data (push_word),
@@ -185,7 +189,7 @@ module l2_port #(
 
   // Credits keep the beat buffer from overflowing.
   always_ff @(posedge clk) begin
-    if (rst_n & push) begin
+    if (rst_n & reset_pin_n & push) begin
       assert (beat_space | beat_pop);
     end
   end

@@ -28,35 +28,35 @@ module plane_lane (
 
   logic [3:0][95:0]  planes;
 
-  logic         issue_valid;
-  logic [2:0]   issue_row;
-  logic         issue_test;
-  logic [1:0]   issue_plane;
-  logic [15:0]  issue_selectors;
-  logic [191:0] issue_depth;
-  logic         issue_clk;
-  logic         issue_depth_clk;
+  logic              issue_valid;
+  logic [2:0]        issue_row;
+  logic              issue_test;
+  logic [1:0]        issue_plane;
+  logic [15:0]       issue_selectors;
+  logic [191:0]      issue_depth;
+  logic              issue_clk;
+  logic              issue_depth_clk;
 
-  logic         low_single;
-  logic         low_double;
-  logic         low_negative;
-  logic         high_single;
-  logic         high_double;
+  logic              low_single;
+  logic              low_double;
+  logic              low_negative;
+  logic              high_single;
+  logic              high_double;
   logic [3:0][36:0]  base_sum;
   logic [3:0][36:0]  base_carry;
 
-  logic         partial_valid;
-  logic [2:0]   partial_row;
+  logic              partial_valid;
+  logic [2:0]        partial_row;
   logic [7:0][28:0]  partial_sum;
   logic [7:0][28:0]  partial_carry;
-  logic [7:0]   partial_round;         // carry out of bits 7:0
-  logic [191:0] partial_depth;
-  logic         partial_clk;
-  logic         partial_depth_clk;
+  logic [7:0]        partial_round;        // carry out of bits 7:0
+  logic [191:0]      partial_depth;
+  logic              partial_clk;
+  logic              partial_depth_clk;
 
-  logic [191:0] depth;
-  logic [7:0]   match;
-  logic         result_clk;
+  logic [191:0]      depth;
+  logic [7:0]        match;
+  logic              result_clk;
 
   // PLANE REGISTERS
   for (genvar p = 0; p < 4; p++) begin : g_plane
@@ -136,6 +136,8 @@ module plane_lane (
   end
 
   // PIXEL SUMS
+  // Sums are 37 bits wide, one more than the 36 that usually suffice, because
+  // c0 = 2^32 - 1 with gx = gy = 2^31 - 1 reaches 2^35 + 113 at pixel (7, 7).
   for (genvar x = 0; x < 8; x++) begin : g_pixel
     logic [1:0]  selector;
     logic [36:0] row_sum;

@@ -5,6 +5,7 @@ module small_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     reset_pin_n,   // checks only
   input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
@@ -63,7 +64,7 @@ module small_fifo #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & reset_pin_n) begin
       assert (!push | not_full | pop);
       assert (!pop | not_empty);
     end

@@ -4,6 +4,7 @@ module tile_sequencer #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_pin_n,             // checks only
   input  logic         scan_en,
 
   input  logic         axi_rst_n,
@@ -540,6 +541,7 @@ module tile_sequencer #(
   small_fifo #(.WIDTH(10), .DEPTH(TRACKS)) u_track (
     .clk       (clk),
     .rst_n     (rst_n),
+    .reset_pin_n (reset_pin_n),
     .scan_en   (scan_en),
     .push      (track_push),
     .push_data (track_push_data),
@@ -831,6 +833,7 @@ module tile_sequencer #(
   small_fifo #(.WIDTH(26), .DEPTH(8)) u_pending (
     .clk       (clk),
     .rst_n     (rst_n),
+    .reset_pin_n (reset_pin_n),
     .scan_en   (scan_en),
     .push      (pending_push),
     .push_data (pending_push_data),
@@ -870,6 +873,7 @@ module tile_sequencer #(
   small_fifo #(.WIDTH(16), .DEPTH(2)) u_done (
     .clk       (clk),
     .rst_n     (rst_n),
+    .reset_pin_n (reset_pin_n),
     .scan_en   (scan_en),
     .push      (form),
     .push_data ({pending_head[7:6], pending_head[5:4], pending_head[19:8]}),
