@@ -76,7 +76,7 @@ A plane gives pixel (x, y) the depth
 
 ``clamp(floor((c0 + x * gx + y * gy + 0x80) / 256), 0, 0xFFFFFF)``
 
-with the sum taken exactly (it needs 36 bits, signed). Any record decodes:
+with the sum taken exactly (it needs 37 bits, signed). Any record decodes:
 every selector value names a plane, and every plane value is used as it
 stands. Planes that the fit did not use are written as zero.
 

@@ -28,7 +28,7 @@ module gradient_fit #(
 
   // round(2^(8-k) r / m) for each distance d = m 2^k with m odd and each
   // remainder r below m, indexed by {d, r}
-  function automatic logic [63:0][7:0] fraction_table();
+  function automatic logic [511:0] fraction_table();
     for (int i = 0; i < 64; i++) begin
       int distance;
       int odd;
@@ -41,14 +41,14 @@ module gradient_fit #(
         odd = odd / 2;
         scale = scale / 2;
       end
-      fraction_table[i] = 8'd0;
+      fraction_table[8*i +: 8] = 8'd0;
       if (i % 8 < odd) begin
-        fraction_table[i] = 8'((2 * scale * (i % 8) + odd) / (2 * odd));
+        fraction_table[8*i +: 8] = 8'((2 * scale * (i % 8) + odd) / (2 * odd));
       end
     end
   endfunction
 
-  localparam logic [63:0][7:0] FRACTION = fraction_table();
+  localparam logic [511:0] FRACTION = fraction_table();
 
   function automatic logic [37:0] majority(input logic [37:0] a, input logic [37:0] b, input logic [37:0] c);
     return (a & b) | (a & c) | (b & c);
@@ -189,8 +189,8 @@ module gradient_fit #(
   end
 
   // SEED SELECTION
-  // The seed is the first open pixel in raster order. Each row finds its own
-  // first open pixel and far-end flags, and the first open row picks one.
+  // Every row finds its first open pixel and far-end flags at once, and the
+  // first open row picks among them, so this closes with the coverage update.
   always_comb begin
     logic [7:0] row_open;
     logic [7:0] first_row;
@@ -290,8 +290,8 @@ module gradient_fit #(
 
     // DIVISION
     // The magnitude is divided by the odd factor m of d = m 2^k, eight
-    // quotient bits a cycle. Each odd factor has its own remainder chain kept
-    // one-hot, so a quotient bit costs one AND-OR level.
+    // quotient bits a cycle. Each m has its own one-hot remainder chain,
+    // because binary restoring steps do not fit eight to a cycle.
     assign odd_factor[0] = (divisor[axis] == 3'd1) | (divisor[axis] == 3'd2) | (divisor[axis] == 3'd4);
     assign odd_factor[1] = (divisor[axis] == 3'd3) | (divisor[axis] == 3'd6);
     assign odd_factor[2] = divisor[axis] == 3'd5;
@@ -349,7 +349,7 @@ module gradient_fit #(
     // the second term stays below 2^(8-k).
     always_ff @(posedge work_clk) begin
       quotient_high <= {quotient_high[7:0], quotient_bits};
-      quotient_full <= ({quotient_high, quotient_bits, 8'd0} >> shift) | 32'(FRACTION[{divisor[axis], final_remainder}]);
+      quotient_full <= ({quotient_high, quotient_bits, 8'd0} >> shift) | 32'(FRACTION[8*{divisor[axis], final_remainder} +: 8]);
     end
 
     assign gradient[axis] = gradient_negative[axis] ? 32'(-quotient_full) : quotient_full;
@@ -432,8 +432,6 @@ module gradient_fit #(
   end
 
   // ITERATION LENGTH
-  // Edges from a seed selection to the coverage update that ends its
-  // iteration, held to 10 + 8 / LANES cycles.
   int iteration_cycles;
 
   always_ff @(posedge clk) begin

@@ -35,16 +35,17 @@ module pixel_regfile #(
   end
 
   // ROW READ PORTS
-  // Every read port is a one-hot AND-OR, so each stored bit feeds the same
-  // shallow tree on all seven ports.
+  // Read ports are one-hot AND-OR trees. The ASAP7 library has no mux cell,
+  // and mux trees mapped to about a quarter more cells.
   for (genvar l = 0; l < LANES; l++) begin : g_row_port
+    logic [7:0]        select;
     logic [191:0][7:0] candidates;
 
-    always_comb begin
-      for (int r = 0; r < 8; r++) begin
-        for (int b = 0; b < 192; b++) begin
-          candidates[b][r] = (row_address[3*l +: 3] == 3'(r)) & rows[r][b];
-        end
+    for (genvar r = 0; r < 8; r++) begin : g_select
+      assign select[r] = row_address[3*l +: 3] == 3'(r);
+
+      for (genvar b = 0; b < 192; b++) begin : g_bit
+        assign candidates[b][r] = select[r] & rows[r][b];
       end
     end
 
@@ -55,13 +56,14 @@ module pixel_regfile #(
 
   // PIXEL READ PORTS
   for (genvar n = 0; n < 3; n++) begin : g_pixel_port
+    logic [63:0]       select;
     logic [23:0][63:0] candidates;
 
-    always_comb begin
-      for (int i = 0; i < 64; i++) begin
-        for (int b = 0; b < 24; b++) begin
-          candidates[b][i] = (pixel_address[6*n +: 6] == 6'(i)) & rows[i/8][24*(i%8) + b];
-        end
+    for (genvar i = 0; i < 64; i++) begin : g_select
+      assign select[i] = pixel_address[6*n +: 6] == 6'(i);
+
+      for (genvar b = 0; b < 24; b++) begin : g_bit
+        assign candidates[b][i] = select[i] & rows[i/8][24*(i%8) + b];
       end
     end
 

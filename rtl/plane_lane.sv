@@ -18,9 +18,26 @@ module plane_lane (
 );
 
   // x * gx as one or two shifted copies of gx
-  localparam int TERMS [8] = '{0, 1, 1, 2, 1, 2, 2, 2};
-  localparam int FIRST_SHIFT [8] = '{0, 0, 1, 1, 2, 2, 2, 3};
-  localparam int SECOND_SHIFT [8] = '{0, 0, 0, 0, 0, 0, 1, 0};
+  function automatic int terms(input int x);
+    case (x)
+      0: return 0;
+      1, 2, 4: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int first_shift(input int x);
+    case (x)
+      0, 1: return 0;
+      2, 3: return 1;
+      7: return 3;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int second_shift(input int x);
+    return (x == 6) ? 1 : 0;
+  endfunction
 
   function automatic logic [36:0] majority(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
     return (a & b) | (a & c) | (b & c);
@@ -44,6 +61,7 @@ module plane_lane (
   logic              high_double;
   logic [3:0][36:0]  base_sum;
   logic [3:0][36:0]  base_carry;
+  logic [3:0][36:0]  base_slope;
 
   logic              partial_valid;
   logic [2:0]        partial_row;
@@ -131,6 +149,7 @@ module plane_lane (
     assign gradient = 37'(signed'(planes[p][95:64]));
     assign low_term = (({37{low_single}} & gradient) | ({37{low_double}} & (gradient << 1))) ^ {37{low_negative}};
     assign high_term = ({37{high_single}} & (gradient << 2)) | ({37{high_double}} & (gradient << 3)) | 37'(low_negative);
+    assign base_slope[p] = 37'(signed'(planes[p][63:32]));
     assign base_sum[p] = offset ^ low_term ^ high_term;
     assign base_carry[p] = majority(offset, low_term, high_term) << 1;
   end
@@ -156,18 +175,18 @@ module plane_lane (
         if (selector == 2'(p)) begin
           row_sum = row_sum | base_sum[p];
           row_carry = row_carry | base_carry[p];
-          slope = slope | 37'(signed'(planes[p][63:32]));
+          slope = slope | base_slope[p];
         end
       end
     end
 
-    if (TERMS[x] == 0) begin : g_none
+    if (terms(x) == 0) begin : g_none
       assign total_sum = row_sum;
       assign total_carry = row_carry;
-    end else if (TERMS[x] == 1) begin : g_one
+    end else if (terms(x) == 1) begin : g_one
       logic [36:0] term;
 
-      assign term = slope << FIRST_SHIFT[x];
+      assign term = slope << first_shift(x);
       assign total_sum = row_sum ^ row_carry ^ term;
       assign total_carry = majority(row_sum, row_carry, term) << 1;
     end else begin : g_two
@@ -177,8 +196,8 @@ module plane_lane (
       logic [36:0] first_carry;
 
       // 7 gx is 8 gx - gx, with the +1 in the free bit 0 of the carry.
-      assign first_term = slope << FIRST_SHIFT[x];
-      assign second_term = (x == 7) ? ~slope : slope << SECOND_SHIFT[x];
+      assign first_term = slope << first_shift(x);
+      assign second_term = (x == 7) ? ~slope : slope << second_shift(x);
       assign first_sum = row_sum ^ row_carry ^ first_term;
       assign first_carry = majority(row_sum, row_carry, first_term) << 1;
       assign total_sum = first_sum ^ first_carry ^ second_term;
