@@ -373,7 +373,29 @@ def case_hazard():
         tile = case.place(surface, T, failing_tile(rng))
         case.issue(tile, P)
         case.issue(tile, X, source=P)
+
+        # failed re-fit, a rejected descriptor held behind it, then P to T
+        filler(3)
+        tile = case.place(surface, X, failing_tile(rng))
+        case.issue(tile, P)
+        case.issue(tile, model.RESERVED_LAYOUT)
+        case.issue(tile, T, source=P)
     filler(4)
+    return case
+
+
+def case_hazard_sweep():
+    # Groups of three, so that over 64 groups the held descriptor of a pair
+    # falls into every one of the 64 queue entries once.
+    case = Case("hazard_sweep", 909)
+    rng = case.rng
+    others = [case.place(surface, layout, random_tile(rng))
+              for surface in range(4) for layout in (X, T)]
+    for group in range(64):
+        tile = case.place(group % 4, X, failing_tile(rng))
+        case.issue(tile, P)
+        case.issue(tile, T, source=P)
+        case.convert(others[group % len(others)])
     return case
 
 
@@ -457,6 +479,7 @@ CASES = [
     case_ops,
     case_fit,
     case_hazard,
+    case_hazard_sweep,
     case_mixed,
     case_surface_change,
     case_expand_stream,

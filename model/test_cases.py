@@ -8,7 +8,7 @@ import depth_convert as model
 import gen_cases
 from depth_convert import P, X, T, Descriptor
 
-CASE_NAMES = ["ops", "fit", "hazard", "mixed", "surface_change",
+CASE_NAMES = ["ops", "fit", "hazard", "hazard_sweep", "mixed", "surface_change",
               "expand_stream", "texture_stream", "refit_timing"]
 CASE_FILES = ["meta.hex", "surfaces.hex", "descriptors.hex", "completions.hex",
               "mem_init.hex", "mem_expect.hex"]

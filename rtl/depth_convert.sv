@@ -1,6 +1,6 @@
 // Depth-stencil tile format converter for one L2 slice.
 module depth_convert #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         axi_clk,

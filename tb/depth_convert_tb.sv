@@ -1,8 +1,10 @@
 module depth_convert_tb;
 
-  localparam int LANES = 4;          // design default, bounds one re-fit iteration
+  localparam int LANES = 2;          // design default, bounds one re-fit iteration
   localparam int HISTORY = 4096;     // descriptors tracked at once
   localparam int CASE_MAX = 4096;
+  localparam real EXPAND_CYCLES = 8.0;   // cycles a tile, P to X stream
+  localparam real TEXTURE_CYCLES = 10.0; // cycles a tile, X to T stream
   localparam int INTAKE_DELAY = 6;   // clk cycles for CONTROL to reach barrier_desc_ready
   localparam int COUNTER_DELAY = 7;  // clk cycles from a completion to its count, one spare
   localparam int AXI_PATIENCE = 20000;
@@ -1170,6 +1172,8 @@ module depth_convert_tb;
     run_case("hazard");
     set_traffic(60, 60, 30, 2, 40, 70, 0, 70);
     run_case("hazard");
+    set_traffic(100, 100, 0, 10, 10, 100, 0, 100);
+    run_case("hazard_sweep");
   endtask
 
   task automatic test_reset_core();
@@ -1359,6 +1363,14 @@ module depth_convert_tb;
     $display("FIGURE texture_cycles_per_tile %0.3f", texture_rate);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", end_ns);
+
+    // THROUGHPUT TARGETS
+    if (expand_rate > EXPAND_CYCLES) begin
+      fail($sformatf("expand stream takes %0.3f cycles a tile, over %0.1f", expand_rate, EXPAND_CYCLES));
+    end
+    if (texture_rate > TEXTURE_CYCLES) begin
+      fail($sformatf("texture stream takes %0.3f cycles a tile, over %0.1f", texture_rate, TEXTURE_CYCLES));
+    end
   endtask
 
   // Cycles between the final write beats of the first and last tile of the case just run.
