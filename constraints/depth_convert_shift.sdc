@@ -1,0 +1,53 @@
+# CLOCKS
+# Both clocks shift at 100 MHz and stay phase-aligned.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they carry twice the cell derate.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Every port has 4.0 ns in shift. The shift enable is left free, so its
+# tree to every scan flop and clock gate test pin is timed.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axi_edge [at_mean_arrival axi_clk]
+
+# Core clock ports
+set core_inputs [get_ports -filter "direction == input" {l2_* barrier_* pass_* rst_n scan_en}]
+set core_outputs [get_ports -filter "direction == output" {l2_* barrier_* pass_*}]
+set_input_delay {*}$core_edge -max 4000 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 4000 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# AXI4-Lite
+set_input_delay {*}$axi_edge -max 4000 [get_ports -filter "direction == input" {s_axi_* axi_resetn}]
+set_input_delay {*}$axi_edge -min 0 [get_ports -filter "direction == input" {s_axi_* axi_resetn}]
+set_output_delay {*}$axi_edge -max 4000 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$axi_edge -min 0 [get_ports -filter "direction == output" s_axi_*]
+
+# Scan chains, chain 0 on axi_clk
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_edge -max 4000 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 4000 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$axi_edge -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$axi_edge -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[0]}]

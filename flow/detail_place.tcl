@@ -1,0 +1,32 @@
+source flow/setup.tcl
+
+set out $flow_dir/place
+read_db $out/$design.global.odb
+read_timing_views SS
+read_sdc constraints/depth_convert_func.sdc
+read_parasitic_estimates
+set_dont_use $dont_use_cells
+set_thread_count $threads
+
+# ELECTRICAL AND TIMING REPAIR
+# Setup is repaired with ideal clocks and LVT cells only. SLVT swaps are
+# left to the closure after the clock tree, where their 28% budget is
+# spent on the paths that still fail.
+estimate_parasitics -placement
+# The resizer leaves nets under case analysis alone, so the shift enable,
+# constant in func, gets its tree with the case lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $out/$design.odb
+write_def $out/$design.def

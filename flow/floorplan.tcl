@@ -1,0 +1,265 @@
+source flow/setup.tcl
+source flow/scan.tcl
+suppress_message PPL 70
+
+set out $flow_dir/floorplan
+file mkdir $out
+
+# NETLIST
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_timing_views SS
+read_verilog $flow_dir/synth/$design.v
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS
+puts "Swapped [swap_scan_flops $block] flops for scan flops"
+
+# OUTLINE
+# The core holds the scan netlist and the macros at 48% in a 1.5:1 outline.
+# Once the RTL is frozen, the outline is set here and no longer follows
+# the netlist.
+set utilization 0.48
+set aspect_ratio 1.5
+set frozen_core {}
+set row_height 0.270
+set site_width 0.054
+set margin 2.16                     ;# die edge to core, keeps pins clear of the straps
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $frozen_core]} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+  set core_width [expr {$core_area / $core_height}]
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+}
+set core_x $margin
+set core_y $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
+    $core_width $core_height $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# MACRO ROW
+# West to east along the south edge: S0 (FN), channel C0, S1 (N), S2 (FN),
+# channel C1, S3 (N), then the plane store with P0 over P1 (FN). Each macro
+# has its pins on one edge, so a bank's two macros face each other across
+# their channel and the plane store faces the fit column.
+set l2_strip 15.0
+set channel 14.0
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+lassign [macros_of $block fakeram_256x128] s0 s1 s2 s3
+lassign [macros_of $block fakeram_256x64] p0 p1
+set staging_width 16.72
+set store_height 42.0
+
+set x [expr {$core_x + $l2_strip}]
+place_macro -macro_name $s0 -location [list $x $core_y] -orientation MY
+set c0 [list [expr {$x + $staging_width}] [expr {$x + $staging_width + $channel}]]
+set x [lindex $c0 1]
+place_macro -macro_name $s1 -location [list $x $core_y] -orientation R0
+set x [expr {$x + $staging_width}]
+place_macro -macro_name $s2 -location [list $x $core_y] -orientation MY
+set c1 [list [expr {$x + $staging_width}] [expr {$x + $staging_width + $channel}]]
+set x [lindex $c1 1]
+place_macro -macro_name $s3 -location [list $x $core_y] -orientation R0
+set x [expr {$x + $staging_width}]
+place_macro -macro_name $p1 -location [list $x $core_y] -orientation MY
+place_macro -macro_name $p0 -location [list $x [expr {$core_y + $store_height}]] -orientation MY
+set macro_top [expr {$core_y + 2 * $store_height}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# TAPS AND HALOS
+# Rows stop 1 um short of every macro, which leaves room for the via stacks
+# that reach the M4 macro pins. A tap distance of 25 puts taps 50 um apart
+# in each row, offset by 25 um in the next, so every well has a tap within
+# about 13 um, well inside the 30 um rule.
+set halo 1.0
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+# CHANNEL MOUTHS
+# Every bank signal leaves its channel through the top, so the placer keeps
+# the top 6 um of each channel and 4 um above it free. The blockages are
+# soft, so repair buffers may still go there.
+foreach span [list $c0 $c1] {
+  lassign $span left right
+  create_blockage -region [list $left [expr {$macro_top - 6.0}] $right [expr {$macro_top + 4.0}]] -soft
+}
+
+# PASS BAND
+# The pass-through registers sit at mid-height across the east band, so
+# that each bit runs straight from its north pin to its south pin.
+set band_width 35.0
+set band_left [expr {$core_right - $band_width}]
+set pass_height 15.0
+set pass_bottom [expr {$core_y + ($core_height - $pass_height) / 2}]
+set pass_top [expr {$pass_bottom + $pass_height}]
+set pass_paths {}
+set instances [open $flow_dir/synth/$design.instances]
+foreach line [split [read $instances] "\n"] {
+  if {[lindex $line 0] eq "pass_stage"} {
+    lappend pass_paths [lindex $line 1]
+  }
+}
+close $instances
+set region [odb::dbRegion_create $block pass_stage]
+odb::dbBox_create $region [expr {round($band_left * $dbu)}] [expr {round($pass_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round($pass_top * $dbu)}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region pass_stage]
+set pass_count 0
+foreach inst [$block getInsts] {
+  foreach path $pass_paths {
+    if {[string first "$path." [$inst getName]] == 0} {
+      $group addInst $inst
+      incr pass_count
+    }
+  }
+}
+puts "Pass band region holds $pass_count cells of [llength $pass_paths] pass stage instances"
+
+# PINS
+proc ports_like {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins of one edge are spread from first to last in bus order, alternating
+# between two layers, each pin on a track of its own layer.
+set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+set pin_depth 0.2
+proc pin_size {layer edge} {
+  set width [dict get $::pin_width $layer]
+  if {$edge in {north south}} {
+    return [list $width $::pin_depth]
+  }
+  return [list $::pin_depth $width]
+}
+
+proc place_edge_pins {names edge layers first last die} {
+  lassign $die die_width die_height
+  set count [llength $names]
+  set step [expr {($last - $first) / max(1, $count - 1)}]
+  set index 0
+  foreach name $names {
+    set along [expr {$first + $index * $step}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      west { set location [list 0 $along] }
+      east { set location [list $die_width $along] }
+      north { set location [list $along $die_height] }
+      south { set location [list $along 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [pin_size $layer $edge] \
+        -force_to_die_boundary
+    incr index
+  }
+}
+set die [list $die_width $die_height]
+
+# L2 on the west edge, reads beside the staging banks and writes beside the
+# expand converter.
+set l2_reads [concat [ports_like $block l2_rd_valid] [ports_like $block l2_rd_ready] \
+    [ports_like $block l2_rd_data*]]
+set l2_requests [ports_like $block l2_req_*]
+set l2_writes [concat [ports_like $block l2_wr_valid] [ports_like $block l2_wr_ready] \
+    [ports_like $block l2_wr_strb*] [ports_like $block l2_wr_data*]]
+set l2_all [concat $l2_reads $l2_requests $l2_writes]
+place_edge_pins $l2_all west {M4 M6} [expr {$core_y + 1.0}] [expr {$core_top - 1.0}] $die
+
+# Barrier ports below the pass registers and AXI4-Lite above them, on the
+# east edge.
+place_edge_pins [ports_like $block barrier_*] east {M4 M6} [expr {$core_y + 10.0}] \
+    [expr {$pass_bottom - 5.0}] $die
+place_edge_pins [concat [ports_like $block axi_resetn] [ports_like $block s_axi_*]] east {M4 M6} \
+    [expr {$pass_top + 5.0}] [expr {$core_top - 10.0}] $die
+
+# Pass-through bits leave the south edge at the x where they enter the
+# north edge, so stacked instances abut. Four of every seven go on M5 and
+# three on M7, which fills both layers to the same width at two tracks a
+# pin.
+set pass_in [concat [ports_like $block pass_in_data*] [ports_like $block pass_in_ctrl*]]
+set pass_out [concat [ports_like $block pass_out_data*] [ports_like $block pass_out_ctrl*]]
+set pass_center [expr {($band_left + $core_right) / 2}]
+set m5_pitch 0.096
+set m7_pitch 0.128
+set m5_count [expr {([llength $pass_in] * 4 + 6) / 7}]
+set m7_count [expr {[llength $pass_in] - $m5_count}]
+set m5_x [expr {$pass_center - ($m5_count - 1) * $m5_pitch / 2}]
+set m7_x [expr {$pass_center - ($m7_count - 1) * $m7_pitch / 2}]
+set index 0
+foreach name_in $pass_in name_out $pass_out {
+  if {$index % 7 < 4} {
+    set layer M5
+    set x $m5_x
+    set m5_x [expr {$m5_x + $m5_pitch}]
+  } else {
+    set layer M7
+    set x $m7_x
+    set m7_x [expr {$m7_x + $m7_pitch}]
+  }
+  place_pin -pin_name $name_in -layer $layer -location [list $x $die_height] \
+      -pin_size [pin_size $layer north] -force_to_die_boundary
+  place_pin -pin_name $name_out -layer $layer -location [list $x 0] \
+      -pin_size [pin_size $layer south] -force_to_die_boundary
+  incr index
+}
+
+# Clocks together at the middle of the north edge, with the core reset and
+# the scan ports to their west.
+set middle [expr {$die_width / 2}]
+place_edge_pins {clk axi_clk} north {M7 M5} $middle [expr {$middle + 1.0}] $die
+place_edge_pins [concat rst_n scan_en [ports_like $block scan_in*] [ports_like $block scan_out*]] \
+    north {M5 M7} [expr {$middle - 14.0}] [expr {$middle - 4.0}] $die
+
+# CHECKS AND DATABASE
+set unplaced [lmap bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { $bterm getName } else { continue }
+}]
+if {[llength $unplaced]} {
+  error "Ports without a pin: $unplaced"
+}
+write_db $out/$design.odb

@@ -1,0 +1,66 @@
+set design depth_convert
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set threads $::env(NUM_CORES)
+
+# CELL LIBRARIES
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+proc cell_libraries {corner flavours} {
+  set files {}
+  foreach flavour $flavours {
+    foreach {group date} $::library_dates {
+      set file $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib
+      if {![file exists $file]} {
+        set file $file.gz
+      }
+      lappend files $file
+    }
+  }
+  return $files
+}
+
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set macro_libraries [lmap macro $macro_masters {set _ $platform/lib/NLDM/$macro.lib}]
+set macro_lefs [lmap macro $macro_masters {set _ $platform/lef/$macro.lef}]
+
+# Flops and clock buffers are LVT, SLVT is kept for timing repair, and RVT
+# is read only for the port driver model.
+set base_flavour LVT
+set fast_flavour SLVT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* *_ASAP7_75t_R}
+
+# PHYSICAL VIEWS
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# ROUTING LAYERS
+# M8 and M9 carry the power grid alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# TIMING VIEWS
+proc read_timing_views {corners} {
+  source $::platform/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [cell_libraries $corner [list $::base_flavour $::fast_flavour]] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner \
+        $::platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    foreach file $::macro_libraries {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_parasitic_estimates {} {
+  source $::platform/setRC.tcl
+  # The platform's clock wire is 2.7 times as resistive as M5, where the
+  # clock tree is routed.
+  set_wire_rc -clock -layer M5
+}
