@@ -88,3 +88,19 @@ ci-place: $(GLOBAL_DB)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/logs
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_CONFIG := signoff/depth_convert.toml
+
+.PHONY: ci model-test function early
+
+model-test:
+	python3 -m pytest -q model
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
+
+early: $(GLOBAL_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB) -j $(NUM_CORES)
+
+ci: model-test function ci-place early

@@ -9,16 +9,16 @@ set_dont_use $dont_use_cells
 set_thread_count $threads
 
 # ELECTRICAL AND TIMING REPAIR
-# Setup is repaired with ideal clocks and LVT cells only. SLVT swaps are
-# left to the closure after the clock tree, where their 28% budget is
-# spent on the paths that still fail.
+# Setup is repaired with ideal clocks. SLVT swaps are allowed here, because
+# the lane compare and the L2 write-data enable are over the period in LVT;
+# report.tcl counts the SLVT share against its 28% limit.
 estimate_parasitics -placement
 # The resizer leaves nets under case analysis alone, so the shift enable,
 # constant in func, gets its tree with the case lifted.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+repair_timing -setup -repair_tns 100
 
 # LEGALIZATION
 detailed_placement

@@ -4,18 +4,18 @@ related_clocks = [["clk", "axi_clk"]]
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth/depth_convert.v"
+odb = "build/flow/final/depth_convert.odb"
+gds = "build/flow/final/depth_convert.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/depth_convert_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/depth_convert_shift.sdc"]
 
 # MACROS
 [[macro]]
