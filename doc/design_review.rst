@@ -30,6 +30,8 @@ record under runs/.
        column or row 0 negates the gradient, so the tile stays X.
      - high
      - Distances are signed and the quotient takes their sign (plan, Re-fit).
+       The tile packs in at most three planes when its c0 is a whole depth
+       unit; some fractional c0 values still fail, as the plan states.
      - model unit test; ``fit``
    * - R3
      - Two surfaces A and a lower-right block B: the second seed's far ends
@@ -59,7 +61,7 @@ record under runs/.
      - high
      - A same-tile descriptor is held until the youngest older one forms its
        completion, and takes its source layout from that completion.
-     - ``hazard``
+     - ``hazard``, ``hazard_sweep`` inside it
    * - R7
      - A register on ``l2_wr_ready`` ahead of the output enables offers a beat
        twice, or halves the write rate.
@@ -81,7 +83,8 @@ record under runs/.
      - high
      - 14 um channels, the swizzle converter in the bank channels, a
        full-height fit column and the pass band at the east edge.
-     - first placement run record; floorplan check in CI
+     - the record First placement of the full design (regions near 40% each with 1.8 times the
+       planned cells; open); floorplan check in CI
    * - R10
      - ``scan_en`` held by case analysis in both modes leaves its tree untimed.
      - medium
