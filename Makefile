@@ -104,3 +104,22 @@ early: $(GLOBAL_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB) -j $(NUM_CORES)
 
 ci: model-test function ci-place early
+
+# CLOCK TREE AND GLOBAL ROUTE
+CTS_DB := $(FLOW_DIR)/cts/$(TOP).odb
+GROUTE_DB := $(FLOW_DIR)/groute/$(TOP).odb
+
+.PHONY: cts groute
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DB) flow/clock.tcl $(SDC_FILES) $(FLOW_SETUP)
+	$(call run,$(OPENROAD) flow/clock.tcl,clock)
+	@cat $(FLOW_DIR)/cts/reports/timing.cts.rpt $(FLOW_DIR)/cts/reports/sram_clock.rpt
+
+groute: $(GROUTE_DB)
+
+$(GROUTE_DB): $(CTS_DB) flow/global_route.tcl $(SDC_FILES) $(FLOW_SETUP)
+	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
+	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/global_route.log
+	@cat $(FLOW_DIR)/groute/reports/timing.groute.rpt

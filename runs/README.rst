@@ -57,3 +57,13 @@ reports; the record beside it gives the cause and the fix.
      - not run
      - 91,782
      - First placement of the full design
+   * - clock tree
+     - (this commit's flow/clock.tcl)
+     - clock tree, setup and hold repair
+     - -14.6
+     - -73.9
+     - SS +0.5, FF -4.2
+     - not run
+     - not run
+     - 101,314
+     - First clock tree
