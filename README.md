@@ -21,10 +21,10 @@ design review table, the reference model and its cases, the full RTL at
 LANES = 2, the self-checking testbench, constraints for `func` and `shift`,
 and the flow through detailed placement with scan chains stitched.
 
-Open: the block is not signed off. No clock tree, routing, GDS or full
-`signoff run` exists yet, so hold, extracted timing, power, IR drop, DRC and
-LVS are not measured. RTL is not frozen. signoff/pending lists the misses
-that have figures.
+Open: the block is not signed off. A first clock tree exists (runs, First
+clock tree), but no routing, GDS or full `signoff run` yet, so extracted
+timing, power, IR drop, DRC and LVS are not measured. RTL is not frozen.
+signoff/pending lists the misses that have figures.
 
 Figures below come from commit b09708c (placement run B) and commit
 35ce584 (function checks, `signoff run --only design,bench,coverage,mutants`).
@@ -34,7 +34,7 @@ Figures below come from commit b09708c (placement run B) and commit
 | core clock | 1.0 ns | clk WNS -12.1 ps at SS after placement, ideal clocks (bar: -50 ps) | placement B |
 | AXI clock | 2.0 ns | axi_clk WNS +278.9 ps at SS after placement | placement B |
 | setup at SS with 5% OCV, after routing | 0 ps | not measured (no routing yet) | - |
-| hold at SS and FF | 0 ps | not measured | - |
+| hold at SS and FF | 0 ps | +0.5 ps at SS, -4.2 ps at FF after the first clock tree, estimated parasitics | clock tree (88c459c) |
 | expand throughput | 8 cycles a tile | 8.000 | bench `workload` |
 | texture throughput | 10 cycles a tile | 10.000 | bench `workload` |
 | re-fit iteration | 10 + 8/LANES = 14 | 13 | bench `refit` |
