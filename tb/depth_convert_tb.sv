@@ -8,6 +8,7 @@ module depth_convert_tb;
   localparam int INTAKE_DELAY = 6;   // clk cycles for CONTROL to reach barrier_desc_ready
   localparam int COUNTER_DELAY = 7;  // clk cycles from a completion to its count, one spare
   localparam int AXI_PATIENCE = 20000;
+  localparam int STALL_CYCLES = 400; // a port held low in a stall round
   localparam int FAILURE_LIMIT = 20;
 
   localparam logic [11:0] CONTROL = 12'h000;
@@ -226,6 +227,7 @@ module depth_convert_tb;
   logic [63:0] case_words [0:CASE_MAX-1];
   logic [15:0] case_done [0:CASE_MAX-1];
   logic [7:0]  case_iterations [0:CASE_MAX-1];
+  logic [31:0] case_rounds [0:15];   // {stall kind, descriptors}
   int          case_count;
   int          case_first;
   longint      case_base;
@@ -1439,6 +1441,77 @@ module depth_convert_tb;
 
     set_traffic(70, 70, 20, 4, 30, 25, 10, 80);
     run_case("ops");
+    run_stall_case();
+  endtask
+
+  // Each round runs alone. A completion round holds barrier_done_ready low, so its last
+  // descriptor meets a full completion path. A request round holds l2_req_ready low once
+  // its reads are out, so the write requests of its fits and textures fill their queue.
+  task automatic run_stall_case();
+    string  folder;
+    int     first;
+    int     size;
+    longint requests;
+    logic [31:0] bases [8];
+
+    folder = "tests/cases/stall/";
+    for (int index = 0; index < 16; index++) begin
+      case_rounds[index] = '0;
+    end
+    load_case("stall");
+    if (readable({folder, "rounds.hex"})) begin
+      $readmemh({folder, "rounds.hex"}, case_rounds);
+    end
+    @(negedge clk);
+    layout_of.delete();
+    case_base = pushed;
+    case_table(0, bases);
+    program_table(bases);
+    set_intake(1'b1);
+    set_traffic(100, 100, 0, 10, 10, 100, 0, 100);
+
+    first = 0;
+    for (int index = 0; index < 16 && case_rounds[index] != '0; index++) begin
+      size = int'(case_rounds[index][15:0]);
+      requests = longint'(monitor_transfers[0]);
+      @(negedge clk);
+      case (case_rounds[index][31:16])
+        16'd1: begin
+          done_ready_percent = 0;
+          push_case(first, first + size);
+          wait_clk(STALL_CYCLES);
+          if (accepted < pushed) begin
+            fail($sformatf("stall round %0d: %0d of %0d descriptors taken with completions held",
+                           index, accepted - case_base - first, size));
+          end
+          done_ready_percent = 100;
+        end
+        16'd2: begin
+          push_case(first, first + size);
+          repeat (4000) begin
+            if (longint'(monitor_transfers[0]) - requests >= size) begin
+              break;
+            end
+            @(posedge clk);
+          end
+          if (longint'(monitor_transfers[0]) - requests < size) begin
+            fail($sformatf("stall round %0d: its %0d reads were never requested", index, size));
+          end
+          request_ready_percent = 0;
+          wait_clk(STALL_CYCLES);
+          request_ready_percent = 100;
+        end
+        default: begin
+          fail($sformatf("rounds.hex line %0d: unknown stall kind %0h", index, case_rounds[index][31:16]));
+        end
+      endcase
+      wait_idle($sformatf("stall round %0d", index), 4000);
+      first += size;
+    end
+    if (first != case_count) begin
+      fail($sformatf("stall: rounds cover %0d of %0d descriptors", first, case_count));
+    end
+    check_memory();
   endtask
 
   task automatic test_axi();
