@@ -410,11 +410,23 @@ module tile_sequencer #(
   logic [9:0]  track_push_data;
   logic        track_space;
   logic [2:0]  decided_op;
+  logic [6:0]  read_waiting;              // allocated entries with no read issued
+
+  // With all 64 entries allocated and read, the pointer comes round to the
+  // oldest entry, which is still valid. The count of entries still to read
+  // keeps the engine from reading it again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_waiting <= 7'd0;
+    end else begin
+      read_waiting <= read_waiting + {6'd0, allocate} - {6'd0, read_advance};
+    end
+  end
 
   // The ready bit is registered to keep the queue's 64:1 muxes out of the fetch
   // path. A waiting entry's bit only rises, so a copy one cycle old is safe. It
   // is cleared whenever the pointer moves.
-  assign read_ready_here = entry_valid[read_pointer] & entry_settled[read_pointer]
+  assign read_ready_here = (read_waiting != 7'd0) & entry_valid[read_pointer] & entry_settled[read_pointer]
                            & ~entry_has_pred[read_pointer];
   assign read_fetch = (read_state == READ_WAIT) & read_ready_q;
 
