@@ -19,6 +19,18 @@ PLACED_DB := $(FLOW_DIR)/place/$(TOP).odb
 SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 FLOW_SETUP := flow/setup.tcl
 
+# Stages depend on the content of their sources, not on their dates, so a
+# fresh checkout over an old build folder redoes only what changed.
+STAMP_DIR := $(FLOW_DIR)/stamps
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha,$(1)))
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Runs a tool with its log beside its outputs and shows the end of the log
 # when the tool fails.
 run = mkdir -p $(FLOW_DIR)/logs && ($(1)) > $(FLOW_DIR)/logs/$(2).log 2>&1 \
@@ -29,32 +41,32 @@ run = mkdir -p $(FLOW_DIR)/logs && ($(1)) > $(FLOW_DIR)/logs/$(2).log 2>&1 \
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) flow/synth.tcl $(FLOW_SETUP)
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) flow/synth.tcl $(FLOW_SETUP))
 	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
 	@grep "cells$$\|Chip area" $(FLOW_DIR)/synth/area.rpt
 
 # FLOORPLAN AND POWER GRID
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
 	@grep "^Core\|^Swapped\|^Pass band" $(FLOW_DIR)/logs/floorplan.log
 
 pdn: $(PDN_DB)
 
-$(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_SETUP)
+$(PDN_DB): $(FLOORPLAN_DB) $(call stamp,flow/pdn.tcl $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
 
 # PLACEMENT
 global: $(GLOBAL_DB)
 
-$(GLOBAL_DB): $(PDN_DB) flow/global_place.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_SETUP)
+$(GLOBAL_DB): $(PDN_DB) $(call stamp,flow/global_place.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/global_place.tcl,global_place)
 	@grep "^Stitched" $(FLOW_DIR)/logs/global_place.log
 
 place: $(PLACED_DB) reports picture
 
-$(PLACED_DB): $(GLOBAL_DB) flow/detail_place.tcl $(SDC_FILES) $(FLOW_SETUP)
+$(PLACED_DB): $(GLOBAL_DB) $(call stamp,flow/detail_place.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/detail_place.tcl,detail_place)
 
 reports: $(PLACED_DB) flow/report.tcl
@@ -64,7 +76,7 @@ reports: $(PLACED_DB) flow/report.tcl
 
 picture: $(FLOW_DIR)/place/$(TOP).png
 
-$(FLOW_DIR)/place/$(TOP).png: $(PLACED_DB) scripts/layout_picture.py
+$(FLOW_DIR)/place/$(TOP).png: $(PLACED_DB) $(call stamp,scripts/layout_picture.py)
 	$(call run,$(KLAYOUT) -r scripts/layout_picture.py -rd platform=$(PLATFORM_DIR) \
 	    -rd def_file=$(FLOW_DIR)/place/$(TOP).def -rd png=$@ \
 	    -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -113,13 +125,155 @@ GROUTE_DB := $(FLOW_DIR)/groute/$(TOP).odb
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DB) flow/clock.tcl $(SDC_FILES) $(FLOW_SETUP)
+$(CTS_DB): $(PLACED_DB) $(call stamp,flow/clock.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/clock.tcl,clock)
 	@cat $(FLOW_DIR)/cts/reports/timing.cts.rpt $(FLOW_DIR)/cts/reports/sram_clock.rpt
 
 groute: $(GROUTE_DB)
 
-$(GROUTE_DB): $(CTS_DB) flow/global_route.tcl $(SDC_FILES) $(FLOW_SETUP)
+$(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/global_route.log
 	@cat $(FLOW_DIR)/groute/reports/timing.groute.rpt
+
+# ROUTING AND FINAL LAYOUT
+ROUTE_DB := $(FLOW_DIR)/route/$(TOP).odb
+FINAL_DB := $(FLOW_DIR)/final/$(TOP).odb
+FINAL_GDS := $(FLOW_DIR)/final/$(TOP).gds
+GDS_FILES := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+               asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+
+.PHONY: route final gds
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(CTS_DB) $(call stamp,flow/route.tcl $(SDC_FILES) $(FLOW_SETUP))
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+	@cat $(FLOW_DIR)/route/reports/timing.groute.rpt $(FLOW_DIR)/route/reports/timing.repair.rpt
+
+final: $(FINAL_DB)
+
+$(FINAL_DB): $(ROUTE_DB) $(call stamp,flow/final.tcl $(SDC_FILES) $(FLOW_SETUP))
+	$(call run,$(OPENROAD) flow/final.tcl,final)
+	@cat $(FLOW_DIR)/final/reports/route_drc.rpt $(FLOW_DIR)/final/reports/timing.final.rpt
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) $(call stamp,scripts/write_gds.py)
+	$(call run,$(KLAYOUT) -r scripts/write_gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(LAYOUT_LEFS)" -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd design=$(TOP) \
+	    -rd gds_files="$(GDS_FILES)" -rd black_box="fakeram_.*" -rd gds=$@,gds)
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# SIGN-OFF
+# Every check runs, whatever failed before it, and the target fails unless
+# the command says SIGNOFF PASS and each own script passes.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+
+.PHONY: signoff
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
+	    > $(FLOW_DIR)/logs/signoff.log 2>&1; \
+	tail -1 $(FLOW_DIR)/logs/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
+	tail -1 $(FLOW_DIR)/logs/signoff.log; \
+	for check in scan-sim xcheck check-targets; do \
+	  $(MAKE) --no-print-directory $$check > $(FLOW_DIR)/logs/$$check.log 2>&1 \
+	    && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# RESET X CHECK
+.PHONY: xcheck
+
+xcheck:
+	python3 scripts/reset_xcheck.py --out build/xcheck
+
+# HAND-OFF VIEWS
+# The SS session writes the abstract, the netlist and the SDC beside its
+# Liberty view. Each corner has a session of its own.
+VIEWS_DIR := $(FLOW_DIR)/views
+FINAL_SPEFS := $(foreach corner,SS TT FF,$(FLOW_DIR)/final/$(TOP).$(corner).spef)
+VIEW_SPEFS := $(patsubst $(FLOW_DIR)/final/%,$(VIEWS_DIR)/%,$(FINAL_SPEFS))
+SS_VIEWS := $(VIEWS_DIR)/$(TOP).SS.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc
+VIEW_PORTS := l2_req_valid l2_wr_data[0] barrier_done_valid pass_out_data[0] s_axi_rvalid \
+              l2_rd_data[0] barrier_desc_valid pass_in_data[0] s_axi_wvalid
+
+.PHONY: views check-views
+
+views: $(SS_VIEWS) $(VIEWS_DIR)/$(TOP).FF.lib $(VIEWS_DIR)/$(TOP).gds $(VIEW_SPEFS) check-views
+
+# The final stage writes the SPEF beside its database.
+$(FINAL_SPEFS): $(FINAL_DB)
+	@test -s $@ || { echo "$@ is missing after the final stage"; exit 1; }
+
+$(SS_VIEWS) &: $(FINAL_DB) $(FLOW_DIR)/final/$(TOP).SS.spef $(call stamp,flow/views.tcl $(SDC_FILES) $(FLOW_SETUP))
+	$(call run,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl,views_SS)
+
+$(VIEWS_DIR)/$(TOP).FF.lib: $(FINAL_DB) $(FLOW_DIR)/final/$(TOP).FF.spef \
+    $(call stamp,flow/views.tcl $(SDC_FILES) $(FLOW_SETUP))
+	$(call run,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl,views_FF)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_SPEFS): $(VIEWS_DIR)/%: $(FLOW_DIR)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+check-views: $(VIEWS_DIR)/$(TOP).SS.lib $(VIEWS_DIR)/$(TOP).FF.lib
+	python3 scripts/check_views.py $^ $(patsubst %,'%',$(VIEW_PORTS))
+
+# SCAN SHIFT SIMULATION
+FINAL_NETLIST := $(FLOW_DIR)/final/$(TOP).v
+SCAN_SIM_DIR := build/scan_sim
+SCAN_SIM_THREADS ?= 4
+scan_shift = python3 scripts/scan_shift.py $(FINAL_NETLIST) --threads $(SCAN_SIM_THREADS) --build $(SCAN_SIM_DIR)/$(1)
+
+.PHONY: scan-sim scan-sim-broken
+
+scan-sim: $(FINAL_NETLIST)
+	$(call scan_shift,final)
+
+# Each negative run must end in FAIL with its own chain named. The SI cut
+# is seen by the trace and the simulation, the SE tie by the simulation alone.
+scan-sim-broken: $(FINAL_NETLIST)
+	@mkdir -p $(SCAN_SIM_DIR)
+	@$(call scan_shift,break_si) --break 3 > $(SCAN_SIM_DIR)/break_si.log 2>&1; test $$? -eq 1
+	@grep -A1 "^chain 3 .* FAIL$$" $(SCAN_SIM_DIR)/break_si.log | grep "tied to 1'b0"
+	@$(call scan_shift,break_se) --break-enable 5 > $(SCAN_SIM_DIR)/break_se.log 2>&1; test $$? -eq 1
+	@grep -A1 "^chain 5 .* FAIL$$" $(SCAN_SIM_DIR)/break_se.log | grep "simulation:"
+	@echo "PASS: both broken netlists fail"
+
+# SPECIFICATION TARGETS
+# One session for each mode and corner, since the clock latencies of
+# several corners mix in one session. Every session runs, and the summary
+# fails on any missed target or incomplete report.
+FINAL_DB := $(FLOW_DIR)/final/$(TOP).odb
+TARGET_CORNERS := SS TT FF
+TARGETS_DIR := $(FLOW_DIR)/targets
+TARGET_INPUTS := $(FINAL_DB) $(FLOORPLAN_DB) $(FLOW_DIR)/synth/$(TOP).instances \
+                 $(foreach corner,$(TARGET_CORNERS),$(FLOW_DIR)/final/$(TOP).$(corner).spef)
+
+.PHONY: check-targets
+
+check-targets:
+	@for file in $(TARGET_INPUTS); do \
+	  test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(TARGETS_DIR) && mkdir -p $(TARGETS_DIR) $(FLOW_DIR)/logs
+	@for mode in func shift; do \
+	  for corner in $(TARGET_CORNERS); do \
+	    log=$(FLOW_DIR)/logs/targets_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner CHECK_DB=$(FINAL_DB) SPEF=$(FLOW_DIR)/final/$(TOP).$$corner.spef \
+	    FLOORPLAN_DB=$(FLOORPLAN_DB) INSTANCES=$(FLOW_DIR)/synth/$(TOP).instances \
+	    REPORT=$(TARGETS_DIR)/targets.$$mode.$$corner.rpt \
+	    $(OPENROAD) flow/check_targets.tcl > $$log 2>&1 \
+	      || grep -q "^FAIL targets" $(TARGETS_DIR)/targets.$$mode.$$corner.rpt \
+	      || tail -20 $$log; \
+	  done; \
+	done
+	python3 scripts/target_summary.py $(TARGETS_DIR)

@@ -3,10 +3,13 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/depth_convert.v"
-odb = "build/flow/final/depth_convert.odb"
-gds = "build/flow/final/depth_convert.gds"
+synth = "$flow/synth/depth_convert.v"
+odb = "$flow/final/depth_convert.odb"
+gds = "$flow/final/depth_convert.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,65 @@
+source flow/setup.tcl
+
+set out $flow_dir/final
+set reports $out/reports
+file mkdir $reports
+read_db $flow_dir/route/$design.odb
+read_timing_views {SS FF}
+set ::clock_tree_built 1
+read_sdc constraints/depth_convert_func.sdc
+set_thread_count $threads
+set block [ord::get_db_block]
+
+# CHECKS
+global_connect
+check_placement -verbose
+set report [open $reports/route_drc.rpt w]
+set markers 0
+set file [open $flow_dir/route/reports/drc.rpt]
+while {[gets $file line] >= 0} {
+  if {[string match violation* $line]} {
+    incr markers
+  }
+}
+close $file
+puts $report "detailed route markers $markers"
+close $report
+
+# DATABASE AND NETLIST
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$design.v
+
+# EXTRACTION
+# The kit's rules hold one RC corner, so each corner's SPEF is the same
+# extraction under its corner's name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef $out/$design.$corner.spef
+}
+
+# TIMING
+read_spef -corner SS $out/$design.SS.spef
+read_spef -corner FF $out/$design.FF.spef
+set report [open $reports/timing.final.rpt w]
+foreach corner {SS FF} {
+  foreach side {max min} {
+    set paths [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    foreach path $paths {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+    puts $report [format "%-3s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $corner \
+        [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $worst 0] slack] $tns [llength $paths]]
+  }
+}
+close $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.final.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.final.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.final.rpt
