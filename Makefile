@@ -252,7 +252,6 @@ scan-sim-broken: $(FINAL_NETLIST)
 # One session for each mode and corner, since the clock latencies of
 # several corners mix in one session. Every session runs, and the summary
 # fails on any missed target or incomplete report.
-FINAL_DB := $(FLOW_DIR)/final/$(TOP).odb
 TARGET_CORNERS := SS TT FF
 TARGETS_DIR := $(FLOW_DIR)/targets
 TARGET_INPUTS := $(FINAL_DB) $(FLOORPLAN_DB) $(FLOW_DIR)/synth/$(TOP).instances \
