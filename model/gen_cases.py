@@ -524,6 +524,21 @@ def case_stall():
     return case
 
 
+def case_full_queue():
+    # Both streams convert more slowly than their reads land with L2 returning a
+    # beat every cycle, so all 64 queue entries fill and every read is issued
+    # while the oldest entry still writes.
+    case = Case("full_queue", 1111)
+    rng = case.rng
+    textures = [case.place(surface, T, random_tile(rng)) for surface in spread(rng, 128)]
+    refits = [case.place(surface, X, fitting_tile(rng, 1)) for surface in spread(rng, 100)]
+    for tile in textures:
+        case.issue(tile, X)
+    for tile in refits:
+        case.issue(tile, P)
+    return case
+
+
 CASES = [
     case_ops,
     case_fit,
@@ -535,6 +550,7 @@ CASES = [
     case_texture_stream,
     case_refit_timing,
     case_stall,
+    case_full_queue,
 ]
 
 

@@ -3,6 +3,7 @@ module depth_convert_tb;
   localparam int LANES = 2;          // design default, bounds one re-fit iteration
   localparam int HISTORY = 4096;     // descriptors tracked at once
   localparam int CASE_MAX = 4096;
+  localparam int QUEUE_DEPTH = 64;   // descriptors the block holds
   localparam real EXPAND_CYCLES = 8.0;   // cycles a tile, P to X stream
   localparam real TEXTURE_CYCLES = 10.0; // cycles a tile, X to T stream
   localparam int INTAKE_DELAY = 6;   // clk cycles for CONTROL to reach barrier_desc_ready
@@ -212,6 +213,8 @@ module depth_convert_tb;
   logic [23:0]  pass_ctrl_before;
 
   bit          polling;          // counters are read until this falls
+  bit          watching_queue;
+  longint      full_queue_cycles;
 
   // probes
   int          probe_tile;
@@ -418,6 +421,29 @@ module depth_convert_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // True when every descriptor of a full queue has had all its reads requested. Only
+  // descriptors in the queue can have requested reads, and none of those with traffic
+  // left has freed its entry.
+  function automatic bit queue_full_and_read();
+    int         unfinished;
+    int         id;
+    logic [7:0] code;
+    unfinished = 0;
+    for (longint serial = completed; serial < accepted; serial++) begin
+      id = int'(serial % HISTORY);
+      for (int choice = 0; choice < desc_choices[id]; choice++) begin
+        code = next_request(id, choice);
+        if (desc_alive[id][choice] && code[7] && !code[5]) begin
+          return 1'b0;
+        end
+      end
+      if (!traffic_finished(id)) begin
+        unfinished++;
+      end
+    end
+    return unfinished >= QUEUE_DEPTH;
   endfunction
 
   function automatic string request_kind(input bit write);
@@ -750,6 +776,9 @@ module depth_convert_tb;
     end
     if (low) begin
       drop_in_flight();
+    end
+    if (watching_queue && queue_full_and_read()) begin
+      full_queue_cycles++;
     end
     completion_history[cycle % 16] = completions_since_reset;
     fail_history[cycle % 16] = fails_since_reset;
@@ -1176,6 +1205,23 @@ module depth_convert_tb;
     run_case("hazard");
     set_traffic(100, 100, 0, 10, 10, 100, 0, 100);
     run_case("hazard_sweep");
+  endtask
+
+  // The full_queue case must hold all 64 entries with every read issued, so that the
+  // next entry in the read order is the oldest one, still writing.
+  task automatic test_mixed_ready();
+    set_traffic(100, 100, 0, 8, 8, 100, 0, 100);
+    run_case("mixed");
+
+    full_queue_cycles = 0;
+    watching_queue = 1'b1;
+    run_case("full_queue");
+    watching_queue = 1'b0;
+    $display("full_queue: %0d cycles with %0d descriptors in flight and every read requested",
+             full_queue_cycles, QUEUE_DEPTH);
+    if (full_queue_cycles == 0) begin
+      fail($sformatf("full_queue never had %0d descriptors in flight with every read requested", QUEUE_DEPTH));
+    end
   endtask
 
   task automatic test_reset_core();
@@ -1663,6 +1709,8 @@ module depth_convert_tb;
     axi_armed = 1'b0;
     l2_armed = 1'b0;
     descriptor_serial = 1'b0;
+    watching_queue = 1'b0;
+    full_queue_cycles = 0;
     set_traffic(100, 100, 0, 8, 8, 100, 0, 100);
 
     pushed = 0;
@@ -1736,10 +1784,7 @@ module depth_convert_tb;
         set_traffic(60, 60, 30, 2, 40, 60, 30, 60);
         run_case("mixed");
       end
-      "mixed_ready": begin
-        set_traffic(100, 100, 0, 8, 8, 100, 0, 100);
-        run_case("mixed");
-      end
+      "mixed_ready": test_mixed_ready();
       "surface_change": begin
         set_traffic(75, 75, 20, 4, 24, 80, 10, 80);
         run_case("surface_change");
