@@ -37,3 +37,24 @@ reason = "scan flops are swapped in before placement and the chains are stitched
 # POWER
 [power]
 workload = "test=workload"
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "core_width_um"
+min = 253.04
+max = 253.05
+
+[[goal]]
+figure = "core_height_um"
+min = 168.74
+max = 168.76
+
+[[goal]]
+figure = "die_width_um"
+min = 257.36
+max = 257.37
+
+[[goal]]
+figure = "die_height_um"
+min = 173.06
+max = 173.08
