@@ -179,7 +179,7 @@ signoff: $(FINAL_GDS)
 	    > $(FLOW_DIR)/logs/signoff.log 2>&1; \
 	tail -1 $(FLOW_DIR)/logs/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
 	tail -1 $(FLOW_DIR)/logs/signoff.log; \
-	for check in scan-sim xcheck check-targets; do \
+	for check in scan-sim xcheck check-targets views; do \
 	  $(MAKE) --no-print-directory $$check > $(FLOW_DIR)/logs/$$check.log 2>&1 \
 	    && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
 	done; \

@@ -47,7 +47,38 @@ Physical
 Hand-off views
 --------------
 
-The block hands over its GDS, an abstract LEF, Liberty timing views at SS and
-FF (each written in a session with that corner alone), the final netlist, SPEF
-and the SDC of each mode. The SRAM timing in every view rests on the
-macros' typical-only Liberty, so those figures are estimates.
+``make views`` writes the hand-off set into ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``depth_convert.gds``
+     - final layout, cells from the kit's libraries, SRAMs as empty black boxes
+   * - ``depth_convert.lef``
+     - abstract with occupied layers bloated, M1 to M9 obstructed apart from
+       the pins and the M9 supply straps
+   * - ``depth_convert.SS.lib``, ``depth_convert.FF.lib``
+     - timing models, each written in a session with that corner alone
+   * - ``depth_convert.v``
+     - final netlist without taps, fill and decap
+   * - ``depth_convert.{SS,TT,FF}.spef``
+     - extracted parasitics; the kit's rules have one RC corner, so the three
+       files are the same extraction
+   * - ``depth_convert_func.sdc``
+     - functional constraints as the tools read them after the clock tree
+
+Notes for the top level:
+
+* The timing models are written from the functional SDC without its
+  ``set_driving_cell``, because the model would otherwise count the port
+  driver into every arc. The top applies its own drivers.
+* ``write_timing_model`` leaves the SDC's derates out, so the 5% OCV and the
+  SRAMs' extra 10% must be applied at the top.
+* The LEF leaves no routing channel over the block. Routes of the top go
+  around it.
+* The SRAM timing in every view rests on the macros' typical-only Liberty, so
+  those figures are estimates.
+* Only the functional SDC is handed over. The shift SDC stays in
+  ``constraints/`` for the block's own sign-off.
