@@ -36,7 +36,7 @@ FORCE:
 run = mkdir -p $(FLOW_DIR)/logs && ($(1)) > $(FLOW_DIR)/logs/$(2).log 2>&1 \
       || (tail -40 $(FLOW_DIR)/logs/$(2).log; exit 1)
 
-.PHONY: synth floorplan pdn global place reports picture check-floorplan ci-place clean-flow
+.PHONY: synth floorplan pdn global place reports picture final-picture check-floorplan ci-place clean-flow
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -81,6 +81,14 @@ $(FLOW_DIR)/place/$(TOP).png: $(PLACED_DB) $(call stamp,scripts/layout_picture.p
 	    -rd def_file=$(FLOW_DIR)/place/$(TOP).def -rd png=$@ \
 	    -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)",picture)
+
+final-picture: $(FLOW_DIR)/final/$(TOP).png
+
+$(FLOW_DIR)/final/$(TOP).png: $(FLOW_DIR)/final/$(TOP).odb $(call stamp,scripts/layout_picture.py)
+	$(call run,$(KLAYOUT) -r scripts/layout_picture.py -rd platform=$(PLATFORM_DIR) \
+	    -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd png=$@ \
+	    -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)",final_picture)
 
 # CHECKS
 check_floorplan = $(call run,openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_DB) $(1) \

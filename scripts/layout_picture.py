@@ -42,7 +42,7 @@ pins = layer("pins", "#ff3030")
 
 for instance in source_top.each_inst():
     name = instance.cell.name
-    if name.startswith(("VIA", "via")):
+    if name.startswith(("VIA", "via", "FILLER", "DECAP")):
         continue
     box = instance.bbox()
     if instance.cell.bbox().width() * source.dbu > 10:
