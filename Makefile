@@ -142,7 +142,7 @@ groute: $(GROUTE_DB)
 $(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/global_route.log
-	@cat $(FLOW_DIR)/groute/reports/timing.groute.rpt
+	@cat $(FLOW_DIR)/groute/reports/timing.groute.rpt $(FLOW_DIR)/groute/reports/timing.repair.rpt
 
 # ROUTING AND FINAL LAYOUT
 ROUTE_DB := $(FLOW_DIR)/route/$(TOP).odb
@@ -156,9 +156,9 @@ LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
 
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(CTS_DB) $(call stamp,flow/route.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(ROUTE_DB): $(GROUTE_DB) $(call stamp,flow/route.tcl $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/route.tcl,route)
-	@cat $(FLOW_DIR)/route/reports/timing.groute.rpt $(FLOW_DIR)/route/reports/timing.repair.rpt
+	@grep -c "^violation" $(FLOW_DIR)/route/reports/drc.rpt || true
 
 final: $(FINAL_DB)
 

@@ -3,72 +3,20 @@ source flow/setup.tcl
 set out $flow_dir/route
 set reports $out/reports
 file mkdir $reports
-read_db $flow_dir/cts/$design.odb
-read_timing_views {SS FF}
-set ::clock_tree_built 1
-read_sdc constraints/depth_convert_func.sdc
-read_parasitic_estimates
-set_dont_use $dont_use_cells
+read_db $flow_dir/groute/$design.odb
 set_thread_count $threads
-set block [ord::get_db_block]
-
-proc slack_summary {corner side} {
-  set paths [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 0]
-  set tns 0.0
-  foreach path $paths {
-    set tns [expr {$tns + [get_property $path slack]}]
-  }
-  set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
-      -sort_by_slack]
-  return [format "%-3s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $corner \
-      [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $worst 0] slack] $tns [llength $paths]]
-}
-
-proc timing_summary {file} {
-  set report [open $file w]
-  foreach corner {SS FF} {
-    puts $report [slack_summary $corner max]
-    puts $report [slack_summary $corner min]
-  }
-  close $report
-}
-
-# GLOBAL ROUTE
-# The same 0.25 adjustment as global placement, so the router sees the
-# capacity that the placer planned for.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $reports/congestion.rpt
-estimate_parasitics -global_routing
-timing_summary $reports/timing.groute.rpt
-
-# REPAIR ON ROUTED ESTIMATES
-# Routed wires replace the placement estimates, so slew, setup and hold are
-# repaired once more. The enable of scan is freed for hold, as in the tree
-# stage, so that the shift hops keep their buffers.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $dont_use_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion.repair.rpt
-estimate_parasitics -global_routing
-timing_summary $reports/timing.repair.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.groute.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.groute.rpt
-write_db $out/$design.groute.odb
 
 # FILL
 # Every row is filled before detailed routing, so the router sees the fill
-# cells and no wire has to move for them.
-filler_placement [list DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+# cells and no wire has to move for them. Gaps beside SLVT cells take SLVT
+# fill, so the implant stays continuous along the rows.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
