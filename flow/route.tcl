@@ -21,9 +21,8 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/drc.rpt \
     -save_guide_updates \
     -verbose 1
