@@ -34,6 +34,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched after it"
 
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["l2_req_data[0]", "l2_req_data[36]"]
+reason = "every request is of 8 or 2 beats from an even sector, so the low address bit is 0 and the low bit of the beat count (7 or 1) is 1"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the register port answers every access with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["barrier_desc_data[6]", "barrier_desc_data[7]",
+         "barrier_desc_data[44]", "barrier_desc_data[45]", "barrier_desc_data[46]",
+         "barrier_desc_data[47]", "barrier_desc_data[48]", "barrier_desc_data[49]",
+         "barrier_desc_data[50]", "barrier_desc_data[51]", "barrier_desc_data[52]",
+         "barrier_desc_data[53]", "barrier_desc_data[54]", "barrier_desc_data[55]",
+         "barrier_desc_data[56]", "barrier_desc_data[57]", "barrier_desc_data[58]",
+         "barrier_desc_data[59]", "barrier_desc_data[60]", "barrier_desc_data[61]",
+         "barrier_desc_data[62]", "barrier_desc_data[63]"]
+reason = "reserved descriptor fields, written as zero and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
 # POWER
 [power]
 workload = "test=workload"
