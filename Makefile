@@ -177,20 +177,25 @@ $(FINAL_GDS): $(FINAL_DB) $(call stamp,scripts/write_gds.py)
 # SIGN-OFF
 # Every check runs, whatever failed before it, and the target fails unless
 # the command says SIGNOFF PASS and each own script passes.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check
+# compares later runs with.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
+# The own scripts run beside the command, one at a time.
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
-	    > $(FLOW_DIR)/logs/signoff.log 2>&1; \
-	tail -1 $(FLOW_DIR)/logs/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
-	tail -1 $(FLOW_DIR)/logs/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
+	    > $(FLOW_DIR)/logs/signoff.log 2>&1 & command=$$!; \
 	for check in scan-sim xcheck check-targets views; do \
 	  $(MAKE) --no-print-directory $$check > $(FLOW_DIR)/logs/$$check.log 2>&1 \
 	    && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	wait $$command; \
+	tail -1 $(FLOW_DIR)/logs/signoff.log; \
+	tail -1 $(FLOW_DIR)/logs/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
 	exit $$status
 
 # RESET X CHECK
