@@ -25,10 +25,34 @@ foreach module [lsort [split [string trim [tee -q -s result.string select -list-
 close $instances
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -noabc -run :fine -extra-map $platform/../common/lcu_kogge_stone.v
-synth -top $design -flatten -noabc -run fine: -extra-map $platform/../common/lcu_kogge_stone.v
+# These are the stock synth steps, run with -keepdc and without FSM
+# extraction. Otherwise the passes merge the per-region reset copies and other
+# registers with equal inputs, tie off registers that only ever load a
+# constant, and recode the sequencer's state registers, so the netlist no
+# longer matches the RTL register for register.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $platform/../common/lcu_kogge_stone.v
+opt -fast -keepdc
 yosys rename -wire {t:$_*DFF*}
-opt -purge
+opt -purge -keepdc
 
 # MAPPING
 dfflibmap -liberty [lindex [cell_libraries SS $base_flavour] 3] {*}$dont_use_args

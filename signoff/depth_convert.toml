@@ -37,11 +37,6 @@ reason = "scan flops are swapped in before placement and the chains are stitched
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 [[allow]]
 what = "constant_output"
-names = ["l2_req_data[0]", "l2_req_data[36]"]
-reason = "every request is of 8 or 2 beats from an even sector, so the low address bit is 0 and the low bit of the beat count (7 or 1) is 1"
-
-[[allow]]
-what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the register port answers every access with OKAY"
 
