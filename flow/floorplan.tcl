@@ -21,11 +21,11 @@ puts "Swapped [swap_scan_flops $block] flops for scan flops"
 
 # OUTLINE
 # The core holds the scan netlist and the macros at 48% in a 1.5:1 outline.
-# Once the RTL is frozen, the outline is set here and no longer follows
-# the netlist.
+# The outline is fixed at RTL freeze to what 48% gave then, so later netlist
+# changes no longer move it.
 set utilization 0.48
 set aspect_ratio 1.5
-set frozen_core {}
+set frozen_core {253.044 168.750}
 set row_height 0.270
 set site_width 0.054
 set margin 2.16                     ;# die edge to core, keeps pins clear of the straps
