@@ -447,7 +447,8 @@ up to 15 + 5 x 16.72 + 2 x 14 = 126.6 um, so the row ends near x = 127. The
 channels are 14 um, the narrowest that still gets taps, and each holds one
 bank's wrapper registers (about 530 flops) beside the macros whose pins face
 into it. Macros stay N or FN, never rotated, because their pins lie on one M4
-edge. The pass band sits at the east edge so that its 536 wires stay out of
+edge. P0 sits 1.08 um above P1, because the lowest pin of P0 lies at its
+bottom corner and a wire to it breaks M4 spacing to an abutting P1. The pass band sits at the east edge so that its 536 wires stay out of
 the vertical tracks between the L2 strip, the register file and the lanes.
 
 Pins: west and east on M4 and M6, north and south on M5 and M7. The pass pins

@@ -85,6 +85,7 @@ lassign [macros_of $block fakeram_256x128] s0 s1 s2 s3
 lassign [macros_of $block fakeram_256x64] p0 p1
 set staging_width 16.72
 set store_height 42.0
+set store_gap 1.08                  ;# keeps the lowest P0 pin off P1's M4 obstruction
 
 set x [expr {$core_x + $l2_strip}]
 place_macro -macro_name $s0 -location [list $x $core_y] -orientation MY
@@ -98,8 +99,8 @@ set x [lindex $c1 1]
 place_macro -macro_name $s3 -location [list $x $core_y] -orientation R0
 set x [expr {$x + $staging_width}]
 place_macro -macro_name $p1 -location [list $x $core_y] -orientation MY
-place_macro -macro_name $p0 -location [list $x [expr {$core_y + $store_height}]] -orientation MY
-set macro_top [expr {$core_y + 2 * $store_height}]
+place_macro -macro_name $p0 -location [list $x [expr {$core_y + $store_height + $store_gap}]] -orientation MY
+set macro_top [expr {$core_y + 2 * $store_height + $store_gap}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

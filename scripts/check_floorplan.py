@@ -5,6 +5,7 @@ import odb
 
 UTILIZATION = 0.48
 UTILIZATION_TOLERANCE = 0.005
+STORE_GAP = 1.08
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
 L2_STRIP = 15.0
@@ -91,8 +92,8 @@ def check_macros(block, core):
     south = core[1]
     for box, inst in zip(boxes[:5], placed):
         check(abs(box[1] - south) <= TOLERANCE, f"macro {inst.getName()} is not on the south edge")
-    check(abs(boxes[5][1] - boxes[4][3]) <= TOLERANCE and abs(boxes[5][0] - boxes[4][0]) <= TOLERANCE,
-          "plane store macros are not stacked")
+    check(abs(boxes[5][1] - boxes[4][3] - STORE_GAP) <= TOLERANCE and abs(boxes[5][0] - boxes[4][0]) <= TOLERANCE,
+          "plane store macros are not stacked with their gap")
     check(abs(boxes[0][0] - core[0] - L2_STRIP) <= TOLERANCE, "L2 strip is not 15 um wide")
     check(abs(boxes[1][0] - boxes[0][2] - CHANNEL) <= TOLERANCE, "channel C0 is not 14 um wide")
     check(abs(boxes[2][0] - boxes[1][2]) <= TOLERANCE, "S1 and S2 do not abut")
