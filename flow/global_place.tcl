@@ -37,10 +37,10 @@ set scan_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst
 if {[llength $axi_flops] + [llength $core_flops] != $scan_flops} {
   error "Clock trace found [llength $axi_flops] + [llength $core_flops] of $scan_flops scan flops"
 }
-stitch_chain $block 0 [lindex [chain_slices $axi_flops 1 $band_height] 0]
+stitch_chain $block 0 [safe_end [lindex [chain_slices $axi_flops 1 $band_height] 0] $core_flops]
 set chain 1
 foreach slice [chain_slices $core_flops 7 $band_height] {
-  stitch_chain $block $chain $slice
+  stitch_chain $block $chain [safe_end $slice $axi_flops]
   incr chain
 }
 puts "Stitched [llength $axi_flops] axi_clk flops into chain 0 and [llength $core_flops] clk flops into chains 1 to 7"

@@ -88,6 +88,47 @@ proc chain_slices {flops chains band_height} {
   return $slices
 }
 
+# CHAIN ENDS
+# No chain may end on the first stage of a synchroniser, a flop whose D
+# comes straight from a reset port or from a flop of the other clock. The
+# last flop that is not one moves to the end of the chain.
+proc first_stage {flop other_flops} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[$port getName] in {rst_n axi_resetn}} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match SDFH* $cell]} {
+      return [expr {$inst in $other_flops}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $cell]} {
+      return 0
+    }
+    set net [[$inst getFirstInput] getNet]
+  }
+  return 0
+}
+
+proc safe_end {flops other_flops} {
+  set index [expr {[llength $flops] - 1}]
+  while {$index >= 0 && [first_stage [lindex $flops $index] $other_flops]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "every flop of the chain is a synchroniser first stage"
+  }
+  set last [lindex $flops $index]
+  return [concat [lreplace $flops $index $index] [list $last]]
+}
+
 # STITCHING
 # Every scan output is tied low in the RTL. Its port buffer takes the last
 # QN of the chain instead, and the tie cells that fed it are removed.

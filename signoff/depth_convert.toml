@@ -59,7 +59,7 @@ reason = "registers are 32-bit words, so the byte offset within a word is ignore
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=10"
 
 # OUTLINE AT RTL FREEZE
 [[goal]]
