@@ -90,7 +90,9 @@ record under runs/.
      - medium
      - Only func holds ``scan_en`` at 0. In shift it is free with a 4.0 ns
        input delay.
-     - sign-off timing in shift; early run's sdc and constrained checks
+     - sign-off timing in shift in the record First full pass to GDS and
+       sign-off (``scan_en`` timed, setup +3.55 ns at SS, hold misses open);
+       sdc and constrained checks
    * - R11
      - After a failed re-fit of tile 7, a P to T of tile 7 that waited at the
        port while the queue was full is accepted after the completion, is not

@@ -23,8 +23,9 @@ the clock-tree figure:
 Cause
 -----
 
-The worst path starts at a read-data register of staging macro S0 and ends
-at the L2 beat buffer:
+The worst path, read in a session of our own that repeated the same global
+route on the same database, starts at a read-data register of staging macro
+S0 and ends at the L2 beat buffer:
 
 ::
 

@@ -2,7 +2,11 @@ Runs
 ====
 
 Each row is one run that decided something. Figures come from the run's own
-reports; the record beside it gives the cause and the fix.
+reports; the record beside it gives the cause and the fix. The sign-off row's WNS
+and TNS are the sign-off command's at SS on extracted parasitics; the other
+rows are the flow's own, on estimates.
+``signoff.csv`` holds the main figures of the last full sign-off run, written
+by ``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +71,43 @@ reports; the record beside it gives the cause and the fix.
      - not run
      - 101,314
      - First clock tree
+   * - first tree, global route
+     - 88c459c
+     - global route on the first tree
+     - -806.7
+     - -303,425
+     - SS -133.2, FF -151.1
+     - 0
+     - not run
+     - 101,314
+     - Timing after global routing
+   * - full pass, clock tree
+     - 7bdab58
+     - clock tree, setup and hold repair
+     - -17.7
+     - -183.9
+     - SS +0.4, FF -3.4
+     - not run
+     - not run
+     - 101,854
+     - First full pass to GDS and sign-off
+   * - full pass, global route
+     - 7bdab58
+     - global route, repair on routed estimates
+     - -417.3
+     - -155,517
+     - SS -55.2, FF -92.0
+     - 0
+     - not run
+     - about 103,500
+     - First full pass to GDS and sign-off
+   * - full pass, sign-off
+     - 7bdab58
+     - detailed route, GDS, ``make signoff``
+     - -455.7
+     - -221,000
+     - SS -38.0, FF -73.7
+     - 0
+     - 1 routing marker, 0 DRC
+     - 106,495
+     - First full pass to GDS and sign-off
