@@ -130,3 +130,22 @@ swizzle) were placed east of the plane store and in the north strip, and 60
 clock leaves drive registers across a macro. The next floorplan change is a
 fence for each bank's wrapper in its channel, one for the plane-store
 wrapper beside it, and one for the staging readers north of the channels.
+
+Second pass
+-----------
+
+The fixes above (synthesis with ``-keepdc``, the plane-store gap, chain ends)
+were taken through the clock tree at fe0ec97 in a fresh build folder. The new
+synthesis gives 86,825 cells (88,153 before) and 18,738 registers, whose
+starting utilization in the frozen outline is 48.06%. After the tree and its
+repair, at SS on estimates:
+
+::
+
+   SS  setup WNS    -23.1 ps  TNS     -158.7 ps  failing endpoints 37
+   SS  hold  WNS      0.7 ps
+   FF  hold  WNS     -3.5 ps  TNS      -19.4 ps  failing endpoints 12
+   setup repair added 129 cells, hold repair 7591
+   SLVT 3644 of 100151 cells, 3.6%
+
+Routing and sign-off of this pass were not run.

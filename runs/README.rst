@@ -111,3 +111,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 1 routing marker, 0 DRC
      - 106,495
      - First full pass to GDS and sign-off
+   * - second pass, clock tree
+     - fe0ec97
+     - clock tree, setup and hold repair (synthesis with ``-keepdc``)
+     - -23.1
+     - -158.7
+     - SS +0.7, FF -3.5
+     - not run
+     - not run
+     - 100,151
+     - First full pass to GDS and sign-off (last section)
