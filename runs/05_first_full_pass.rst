@@ -131,6 +131,16 @@ clock leaves drive registers across a macro. The next floorplan change is a
 fence for each bank's wrapper in its channel, one for the plane-store
 wrapper beside it, and one for the staging readers north of the channels.
 
+A trial of those four fences on the second pass's netlist, judged at global
+placement and global route with ideal clocks and no repair, is not
+committed. It cut the nets that cross a macro column from 1,667 to 609, the
+wirelength by 6.4% and the failing endpoints at SS from 7,936 to 3,807, with
+no overflow. The worst path got worse (-904.3 ps against -589.6 ps), because
+part of the gradient fit moved into the L2 strip, 150 um from its registers.
+The fit column needs a fence of its own before the change is worth a full
+pass. The write data from the L2 strip into the banks (about 500 nets)
+crosses S0 whatever is fenced.
+
 Second pass
 -----------
 
