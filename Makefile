@@ -133,13 +133,13 @@ GROUTE_DB := $(FLOW_DIR)/groute/$(TOP).odb
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DB) $(call stamp,flow/clock.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(CTS_DB): $(PLACED_DB) $(call stamp,flow/clock.tcl flow/timing_summary.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/clock.tcl,clock)
 	@cat $(FLOW_DIR)/cts/reports/timing.cts.rpt $(FLOW_DIR)/cts/reports/sram_clock.rpt
 
 groute: $(GROUTE_DB)
 
-$(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl flow/timing_summary.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/global_route.log
 	@cat $(FLOW_DIR)/groute/reports/timing.groute.rpt $(FLOW_DIR)/groute/reports/timing.repair.rpt
@@ -162,7 +162,7 @@ $(ROUTE_DB): $(GROUTE_DB) $(call stamp,flow/route.tcl $(FLOW_SETUP))
 
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ROUTE_DB) $(call stamp,flow/final.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(FINAL_DB): $(ROUTE_DB) $(call stamp,flow/final.tcl flow/timing_summary.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/final.tcl,final)
 	@cat $(FLOW_DIR)/final/reports/route_drc.rpt $(FLOW_DIR)/final/reports/timing.final.rpt
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/timing_summary.tcl
 
 set out $flow_dir/cts
 set reports $out/reports
@@ -34,19 +35,6 @@ proc mean_register_arrival {clock} {
     incr count
   }
   return [expr {$total / $count}]
-}
-
-proc slack_summary {corner side} {
-  set paths [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 0]
-  set tns 0.0
-  foreach path $paths {
-    set tns [expr {$tns + [get_property $path slack]}]
-  }
-  set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
-      -sort_by_slack]
-  return [format "%-3s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $corner \
-      [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $worst 0] slack] $tns [llength $paths]]
 }
 
 # SRAM CLOCK PINS
@@ -207,12 +195,7 @@ puts $report [format "clk register mean %.1f ps at SS" $clk_mean]
 close $report
 
 # REPORTS BEFORE REPAIR
-set report [open $reports/timing.before_repair.rpt w]
-foreach corner {SS FF} {
-  puts $report [slack_summary $corner max]
-  puts $report [slack_summary $corner min]
-}
-close $report
+timing_summary $reports/timing.before_repair.rpt
 report_clock_skew -setup -digits 1 > $reports/skew.before_repair.rpt
 report_clock_latency -digits 1 > $reports/latency.before_repair.rpt
 
@@ -241,11 +224,8 @@ global_connect
 estimate_parasitics -placement
 
 # REPORTS AFTER REPAIR
-set report [open $reports/timing.cts.rpt w]
-foreach corner {SS FF} {
-  puts $report [slack_summary $corner max]
-  puts $report [slack_summary $corner min]
-}
+timing_summary $reports/timing.cts.rpt
+set report [open $reports/timing.cts.rpt a]
 puts $report "setup repair added [expr {$before_hold - $start_instances}] cells, hold repair $hold_buffers"
 set slvt 0
 set cells 0

@@ -8,7 +8,7 @@ read_timing_views {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/depth_convert_func.sdc
 set_thread_count $threads
-set block [ord::get_db_block]
+source flow/timing_summary.tcl
 
 # CHECKS
 global_connect
@@ -44,22 +44,7 @@ foreach corner {SS TT FF} {
 # TIMING
 read_spef -corner SS $out/$design.SS.spef
 read_spef -corner FF $out/$design.FF.spef
-set report [open $reports/timing.final.rpt w]
-foreach corner {SS FF} {
-  foreach side {max min} {
-    set paths [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max 0]
-    set tns 0.0
-    foreach path $paths {
-      set tns [expr {$tns + [get_property $path slack]}]
-    }
-    set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 \
-        -endpoint_path_count 1 -sort_by_slack]
-    puts $report [format "%-3s %-5s WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $corner \
-        [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $worst 0] slack] $tns [llength $paths]]
-  }
-}
-close $report
+timing_summary $reports/timing.final.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.final.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.final.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.final.rpt
