@@ -88,3 +88,10 @@ its count whenever it backs out an insertion. The database holds 7,536
   the ``l2_wr_ready`` enable path. The ``out_data`` registers are clocked late
   (+50 ps mean, +72.6 ps worst against the clk mean), and that lateness made
   the hold need.
+
+A second version of the tree script, which balanced register groups and
+trimmed the SRAM leads with BUFx4 stages, was tried once on the same
+placement and is not committed. It met the staging SRAM leads (58.7 to 70.9
+ps) and cleared the ``scan_en`` slew misses, but added hold cells (8,944
+against 7,540) and lost setup (-15.2 ps, 85 endpoints), so the first full
+pass kept the committed tree.

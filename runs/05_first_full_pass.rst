@@ -34,6 +34,17 @@ DRT-0509, so both restarted from the saved global route after the fixes of
      - 32 min
      - SIGNOFF FAIL, 20 checks passed; scan shift and target checks fail
 
+Stand-in run before routing
+---------------------------
+
+While the pass routed, ``signoff run --only
+size,structure,crossings,equiv,rtl,gatesim`` ran on a copy of the pass's
+clock-tree database given as the final one. size, equiv, crossings and
+gatesim passed. structure listed 6 constant outputs and 26 unread inputs,
+each of which the interface defines, and they were allowed with their
+reasons (dbb9e57). rtl failed as in the full pass below, which led to the
+synthesis change of 184c596.
+
 Sign-off
 --------
 

@@ -49,35 +49,35 @@ goals. Any later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
 Figures below come from the first full pass, run with the stage scripts of
-commit 7bdab58 (signoff report of that pass), unless the row names another
-run.
+commit 7bdab58 (runs, First full pass to GDS and sign-off), unless the row
+names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS, 5% OCV, extracted | 0 ps | -455.7 ps, 2,706 endpoints (func) | full pass |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | full pass |
-| hold at SS and FF | 0 ps | -38.0 ps and -73.7 ps (func and shift) | full pass |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | full pass |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | full pass |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | full pass |
-| expand throughput | 8 cycles a tile | 8.000 | full pass, bench `workload` |
-| texture throughput | 10 cycles a tile | 10.000 | full pass, bench `workload` |
-| re-fit iteration | 10 + 8/LANES = 14 | 13 | full pass, bench `refit` |
-| placed cells | about 50,000 | 106,495 (88,153 at synthesis) | full pass |
-| SLVT share | at most 28% | 2.60% | full pass, `check-targets` |
-| starting utilization | 48% | 48.00% | full pass |
-| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | full pass |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | full pass, `check-targets` |
-| exceptions on register-file paths | none | none | full pass, `check-targets` |
-| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | full pass |
-| routing | no marker | 1 marker (M4 spacing at the plane store) | full pass |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | full pass |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | full pass, `--only power,ir` |
-| RTL line and branch coverage | 90% | 100% and 100% | full pass |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | full pass |
-| netlist against RTL (`rtl`) | proved | 12,543 registers differ | full pass |
-| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | full pass, `scan-sim` |
-| no control output unknown after reset | none | none | full pass, `xcheck` |
+| setup at SS, 5% OCV, extracted | 0 ps | -455.7 ps, 2,706 endpoints (func) | full pass (7bdab58) |
+| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | full pass (7bdab58) |
+| hold at SS and FF | 0 ps | -38.0 ps and -73.7 ps (func and shift) | full pass (7bdab58) |
+| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | full pass (7bdab58) |
+| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | full pass (7bdab58) |
+| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | full pass (7bdab58) |
+| expand throughput | 8 cycles a tile | 8.000 | full pass (7bdab58), bench `workload` |
+| texture throughput | 10 cycles a tile | 10.000 | full pass (7bdab58), bench `workload` |
+| re-fit iteration | 10 + 8/LANES = 14 | 13 | full pass (7bdab58), bench `refit` |
+| placed cells | about 50,000 | 106,495 (88,153 at synthesis) | full pass (7bdab58) |
+| SLVT share | at most 28% | 2.60% | full pass (7bdab58), `check-targets` |
+| starting utilization | 48% | 48.00% | full pass (7bdab58) |
+| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | full pass (7bdab58) |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | full pass (7bdab58), `check-targets` |
+| exceptions on register-file paths | none | none | full pass (7bdab58), `check-targets` |
+| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | full pass (7bdab58) |
+| routing | no marker | 1 marker (M4 spacing at the plane store) | full pass (7bdab58) |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | full pass (7bdab58) |
+| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | power and IR run with the configuration of fe0ec97 on the full pass layout |
+| RTL line and branch coverage | 90% | 100% and 100% | full pass (7bdab58) |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | full pass (7bdab58) |
+| netlist against RTL (`rtl`) | proved | 12,543 registers differ | full pass (7bdab58) |
+| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | full pass (7bdab58), `scan-sim` |
+| no control output unknown after reset | none | none | full pass (7bdab58), `xcheck` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
