@@ -1,22 +1,242 @@
 Integration notes
 =================
 
-``depth_convert`` is placed once per L2 slice, 16 times on the chip. These
-notes cover what the top level must provide and what it gets back. Port and
-register behaviour is in the interface note.
+``depth_convert`` is placed once per L2 slice, 16 times on the chip. It is a
+flat hardened block with a fixed outline: the die is 257.364 x 173.070 um
+(core 253.044 x 168.750 um), with the long edges north and south. Six SRAM
+macros sit in one row along the south edge. The top sees the block through
+the hand-off views below. Port and register behaviour is in the
+``depth_convert interface`` note, and the floorplan and clocking are in the
+``depth_convert plan`` (Floorplan, Clocks and crossings, Power and timing).
 
-Clocks and resets
------------------
+The block is not signed off yet. Figures marked "first full pass" come from
+the first pass to GDS, and the release run replaces them.
 
-* ``axi_clk`` must be derived from ``clk`` at the top, at half its frequency
-  and phase-aligned, because the block times every crossing between the two
-  as synchronous. An asynchronous ``axi_clk`` is not supported.
-* ``rst_n`` is shared with the L2 slice and the barrier issuer, and must be
-  held low for at least 4 ``clk`` cycles. ``axi_resetn`` must be held low for
-  at least 2 ``axi_clk`` cycles. Either may be asserted alone.
-* After a core reset, software writes the surface table again before it sets
-  ``CONTROL.intake_enable``, because the core reset clears the block's copy of
-  the table.
+Pins
+----
+
+Every signal pin sits on the die edge, 0.2 um deep. West and east pins
+alternate between M4 and M6. North and south pins use M5 for four bits of
+every seven and M7 for the other three. Coordinates below are core
+coordinates, and the exact pin boxes are in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Ports, in order
+     - Pins
+   * - west
+     - from y 86 um, just north of the macro row, to the top of the core
+     - L2 read return (``l2_rd_valid``, ``l2_rd_ready``, ``l2_rd_data``)
+       nearest the macro row, then the request (``l2_req_*``), then the
+       write (``l2_wr_valid``, ``l2_wr_ready``, ``l2_wr_strb``,
+       ``l2_wr_data``)
+     - 590
+   * - east, south part
+     - from about 10 um above the core's south edge to the pass registers
+     - ``barrier_desc_*`` and ``barrier_done_*``
+     - 84
+   * - east, middle
+     - beside the pass registers at mid-height
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_resetn``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 21
+   * - east, north part
+     - from the pass registers to about 10 um below the core's north edge
+     - ``s_axi_*``
+     - 106
+   * - north
+     - pass band, x 218 to 253 um
+     - ``pass_in_data[511:0]``, ``pass_in_ctrl[23:0]``
+     - 536
+   * - south
+     - pass band, x 218 to 253 um
+     - ``pass_out_data[511:0]``, ``pass_out_ctrl[23:0]``
+     - 536
+
+Only the pass pins are on the north and south edges. Each ``pass_out`` bit
+leaves the south edge at the x and on the layer where the matching
+``pass_in`` bit enters the north edge.
+
+Stacked instances
+~~~~~~~~~~~~~~~~~
+
+Instances stacked north to south abut, so that each ``pass_out`` pin of the
+upper instance touches the ``pass_in`` pin of the same bit on the lower one,
+with no top-level wire between them. The texture partition's return bus
+enters the north edge of the first instance of a column and leaves the south
+edge of the last one, one ``clk`` cycle later per instance. The instances of
+a column share one x position and one orientation, and none may be flipped
+north to south, because ``pass_in`` must face north.
+
+The pass-through budget is 500 ps on each side, so the output budget of one
+instance and the input budget of the next add up to the whole 1.0 ns cycle.
+Clock skew between two neighbours is taken from the slack that the block
+keeps beyond its budgets (first full pass: +101.4 ps on ``pass_in`` and
++190.4 ps on ``pass_out`` at SS).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Logic
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything except the AXI4-Lite registers
+   * - ``axi_clk``
+     - 2.0 ns
+     - 10 ns
+     - AXI4-Lite registers (scan chain 0)
+
+``axi_clk`` must be derived from ``clk`` at the top, at half its frequency
+and phase-aligned, so that every rising edge of ``axi_clk`` falls on a rising
+edge of ``clk`` at the block's pins. The block times every crossing between
+the two as synchronous, so any phase error between the two pins enters those
+paths directly. An asynchronous ``axi_clk`` is not supported. In shift both
+clocks run at 100 MHz and stay phase-aligned.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the block's registers.
+The outside share is the input or output delay that the block's constraints
+allow the top, and the block keeps the rest of the period, less its own 30 ps
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Top's share, in and out
+     - Block's share, in and out
+   * - ``l2_*``
+     - ``clk``
+     - 450 ps
+     - 550 ps
+   * - ``barrier_*``
+     - ``clk``
+     - 400 ps
+     - 600 ps
+   * - ``pass_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``rst_n``, ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``s_axi_*``, ``axi_resetn``
+     - ``axi_clk``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``axi_clk``
+     - 500 ps
+     - 1.5 ns
+   * - every port in shift
+     - both, 10 ns
+     - 4.0 ns
+     - 6.0 ns
+
+The block was closed with a ``BUFx4_ASAP7_75t_R`` driving each input and
+4 fF on each output. A weaker driver or a larger load at the top takes its
+extra delay from the top's share. In func ``scan_en`` must be held at 0.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top must clock its own port registers to the block's mean register
+arrival, which is the insertion delay below. The register figures are late
+arrivals of the active edge at every register clock pin, SRAMs apart. The
+Liberty views carry the spread as clock tree path arcs on ``clk`` and
+``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - ``clk``
+     - ``axi_clk``
+   * - mean arrival at the registers
+     - SS
+     - 466.1 ps (first full pass)
+     - 456.7 ps (first full pass)
+   * -
+     - FF
+     - 286.8 ps (first full pass)
+     - 273.0 ps (first full pass)
+   * - earliest and latest register
+     - SS
+     - 384.2 to 578.1 ps (first full pass)
+     - 440.1 to 464.8 ps (first full pass)
+   * -
+     - FF
+     - 230.6 to 419.6 ps (first full pass)
+     - 262.5 to 279.7 ps (first full pass)
+   * - clock tree path arcs of the Liberty view, shortest to longest
+     - SS
+     - 273.1 to 549.5 ps (first full pass)
+     - 405.8 to 494.5 ps (first full pass)
+   * -
+     - FF
+     - 166.0 to 407.3 ps (first full pass)
+     - 243.1 to 275.7 ps (first full pass)
+   * - skew at the port registers
+     - SS
+     - 96.3 ps (first full pass)
+     - from the release run
+   * -
+     - FF
+     - from the release run
+     - from the release run
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be driven from a
+register on its own clock at the top. While a reset is low, no port of its
+domain accepts or offers a transfer: every ``valid`` and ``ready`` output of
+the domain falls just after the first edge at which the reset is sampled low
+(edge A), and stays low until just after the edge that follows the first
+edge at which it is sampled high (edge B + 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - A reset of this domain alone
+   * - ``rst_n``
+     - ``clk``
+     - low on 4 consecutive ``clk`` edges
+     - drops every descriptor in flight without a completion, and clears the
+       queue, the counters and the block's copy of the surface table. The L2
+       slice shares ``rst_n`` and drops its own outstanding responses. A
+       pending surface-table load is abandoned, and its AXI write still gets
+       OKAY.
+   * - ``axi_resetn``
+     - ``axi_clk``
+     - low on 2 consecutive ``axi_clk`` edges
+     - returns every AXI register to zero, which clears
+       ``CONTROL.intake_enable``, so ``barrier_desc_ready`` stays low until
+       software sets it again. Descriptors already accepted finish with the
+       block's copy of the surface table, which this reset does not touch.
+
+After a core reset, software writes the surface table again before it sets
+``CONTROL.intake_enable``. After an AXI reset it sets
+``CONTROL.intake_enable`` again. ``rst_n`` is shared with the L2 slice and
+the barrier issuer.
 
 Issuer rules
 ------------
@@ -29,56 +249,138 @@ Issuer rules
 * Completions return in the order in which descriptors were accepted, with the
   tag of each.
 
-Physical
---------
+Scan
+----
 
-* The pass-through bus enters on the north edge and leaves on the south edge
-  at the same x, in the pass band at the east edge, so stacked instances abut.
-  ``pass_out`` is ``pass_in`` one ``clk`` cycle later, with 500 ps of budget
-  on each side.
-* L2 ports are on the west edge, barrier and AXI4-Lite ports on the east edge,
-  and the clock pins near the middle of the north edge.
-* Signals use M2 to M7. M8 and M9 carry power only, and the supply pins are
-  the M9 straps. The block's own static drop is budgeted at 3% of the supply
-  on each rail, and the top's drop adds to it.
-* Port budgets count from the block's mean clock arrival. Inputs are driven
-  by the equivalent of ``BUFx4_ASAP7_75t_R``, and outputs see 4 fF.
+Full scan uses 8 chains, each on one clock, so no chain has a lockup latch.
+Shift runs at 100 MHz with ``scan_en`` high, and ``scan_en`` is also the test
+enable of every clock gate. Chain order is in the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``axi_clk``
+     - 365 (first full pass)
+   * - 1 to 7
+     - ``scan_in[7:1]``
+     - ``scan_out[7:1]``
+     - ``clk``
+     - 18,280 in the seven chains (first full pass)
+
+At the top, 16 instances give 128 chains, and the chip's shift time follows
+the longest chain that the top forms from them.
+
+Power
+-----
+
+The supply pins are the M9 straps: 12 for ``VDD`` and 12 for ``VSS``, each
+1.6 um wide, running the full height at a pitch of 21.6 um. M8 carries the
+block's own straps under them, so the top reaches the block on M9 only.
+
+At the bench's sustained workload the block takes 64.7 mW at TT, of which
+32.8 mW is in the macros (first full pass), so 16 instances take about
+1.04 W. The specification gives the block 3% of 0.7 V, 21 mV, of static
+drop on each rail, measured from its own M9 pins. The first full pass
+measured 9.4 mV (1.34%), fed over its 12 M9 pins of each rail. The drops of
+the levels add, so the top's grid from the bumps to these pins must stay
+within what the chip's limit leaves after the block's 21 mV.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/flow/views``:
+``make views`` writes the views into ``build/flow/views`` from the final
+database and then reads every one back with ``make check-views``. Set
+``FLOW_DIR`` to build from another flow folder.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Rests on
    * - ``depth_convert.gds``
-     - final layout, cells from the kit's libraries, SRAMs as empty black boxes
+     - final layout with fill, copied from the final GDS
+     - the kit's cell GDS. The SRAMs are empty cells, since the macros have
+       no layout.
    * - ``depth_convert.lef``
-     - abstract with occupied layers bloated, M1 to M9 obstructed apart from
-       the pins and the M9 supply straps
+     - outline, every pin with its layer and box, M1 to M8 obstructed over
+       the whole outline, ``VDD`` and ``VSS`` as the M9 straps
+     - the final database
    * - ``depth_convert.SS.lib``, ``depth_convert.FF.lib``
-     - timing models, each written in a session with that corner alone
+     - timing models, each written in a session with that corner alone,
+       without port drivers
+     - the corner's extracted parasitics and cell libraries, and the SRAMs'
+       typical-only model at both corners, so the figures are estimates
    * - ``depth_convert.v``
      - final netlist without taps, fill and decap
-   * - ``depth_convert.{SS,TT,FF}.spef``
-     - extracted parasitics; the kit's rules have one RC corner, so the three
-       files are the same extraction
-   * - ``depth_convert_func.sdc``
-     - functional constraints as the tools read them after the clock tree
+     - the final database
+   * - ``depth_convert.physical.v``
+     - final netlist with every cell
+     - the final database
+   * - ``depth_convert.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - extracted parasitics
+     - the kit's single RC corner, so the three files are one extraction
+   * - ``depth_convert_func.sdc``, ``depth_convert_shift.sdc``
+     - constraints of each mode, written after the clock tree with the port
+       budgets resolved against the SS tree
+     - ``constraints/``
 
-Notes for the top level:
+The view check compares each view with the final database:
 
-* The timing models are written from the functional SDC without its
-  ``set_driving_cell``, because the model would otherwise count the port
-  driver into every arc. The top applies its own drivers.
-* ``write_timing_model`` leaves the SDC's derates out, so the 5% OCV and the
-  SRAMs' extra 10% must be applied at the top.
-* The LEF leaves no routing channel over the block. Routes of the top go
-  around it.
-* The SRAM timing in every view rests on the macros' typical-only Liberty, so
-  those figures are estimates.
-* Only the functional SDC is handed over. The shift SDC stays in
-  ``constraints/`` for the block's own sign-off.
+* every LEF pin's layer and box with the layout, the outline, the
+  obstructions and the M9 supply pins;
+* the cell counts of both netlists and of the GDS, and the GDS top cell and
+  extent;
+* each Liberty view, loaded in OpenSTA, against the block's own timing at its
+  corner (final database with that corner's SPEF, propagated clocks, no
+  derates, zero port budgets): setup and hold at every input and the
+  clock-to-output of every output must agree within 10 ps, and an input that
+  drives nothing must have no arc;
+* the SPEF and SDC files read back without a warning, and the clocks of each
+  mode.
+
+``make check-views-broken`` runs the check on a LEF with one pin moved by
+1 um and an SS Liberty with the arcs of one input scaled by 1.25, and passes
+only when the check fails on exactly those two ports.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Time the models with propagated clocks. With an ideal clock OpenSTA takes
+  the block's registers as ideally clocked too and removes the block's
+  insertion delay from every arc.
+* The models leave out the 5% OCV derate and the SRAMs' extra 10%, which the
+  top must apply.
+* The models are written without ``set_driving_cell``, because the writer
+  would count the clock port's driver into every arc. The top times its own
+  drivers.
+* Each output has one clock-to-output table, its latest change, so hold on
+  paths from the block's outputs is optimistic through the model (by up to
+  271.8 ps at SS on ``l2_req_valid`` in the first full pass). The top checks
+  those paths in flat timing with the block's netlist and SPEF.
+
+Known limits
+------------
+
+* The block is not signed off. Setup and hold, slew, the clock tree's slew
+  and the port skew missed in the first full pass, as the README lists.
+* The SRAMs have a typical-only model, so every SRAM timing figure and both
+  Liberty views are estimates, and the GDS holds no SRAM layout.
+* The LEF leaves no routing over the block on M1 to M8. Top-level signals
+  route around the instances, and supply reaches them on M9.
+* The port budgets of abutted instances leave no room for clock skew between
+  neighbours beyond the block's own slack on the pass stage.
+* The three SPEF files are one extraction, so the FF view does not see a
+  faster interconnect corner.
+* The SDC views name internal register clock pins as the reference of the
+  port budgets, so they serve the block's netlist, not its model.
+* Hold at the block's outputs is not in the timing models (see Using the
+  timing models).
