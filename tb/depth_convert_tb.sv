@@ -1,6 +1,6 @@
 module depth_convert_tb;
 
-  localparam int LANES = 2;          // design default, bounds one re-fit iteration
+  parameter int LANES = 2;           // lanes of the design, bounds one re-fit iteration
   localparam int HISTORY = 4096;     // descriptors tracked at once
   localparam int CASE_MAX = 4096;
   localparam int QUEUE_DEPTH = 64;   // descriptors the block holds
@@ -81,7 +81,13 @@ module depth_convert_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
+  // A build at another lane count defines LANES_OVERRIDE and sets LANES with -G. The sign-off
+  // bench keeps the design's default, because a netlist has no parameter to override.
+`ifdef LANES_OVERRIDE
+  depth_convert #(.LANES(LANES)) dut (
+`else
   depth_convert dut (
+`endif
     .clk                (clk),
     .axi_clk            (axi_clk),
     .rst_n              (rst_n),
@@ -213,6 +219,8 @@ module depth_convert_tb;
   logic [23:0]  pass_ctrl_before;
 
   bit          polling;          // counters are read until this falls
+  int          core_reset_edges; // rst_n edges sampled low in the reset sweeps
+  int          axi_reset_edges;  // axi_resetn edges sampled low in the reset sweeps
   bit          watching_queue;
   longint      full_queue_cycles;
 
@@ -777,6 +785,12 @@ module depth_convert_tb;
     if (low) begin
       drop_in_flight();
     end
+    // A table write taken on edge B meets load toggles that are still held by the registered
+    // reset, so its load is lost like that of a write taken inside the reset.
+    if (!low && core_low_1 && axi_write_open && axi_table_write && axi_write_cycle == cycle) begin
+      axi_table_abandoned = 1'b1;
+      settle_copy(zero_table);
+    end
     if (watching_queue && queue_full_and_read()) begin
       full_queue_cycles++;
     end
@@ -846,7 +860,9 @@ module depth_convert_tb;
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output bit answered);
     longint start;
+    bit     reset_seen;
     answered = 1'b0;
+    reset_seen = 1'b0;
     axi_align();
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
@@ -858,6 +874,7 @@ module depth_convert_tb;
     forever begin
       @(posedge axi_clk);
       if (!axi_resetn || axi_cycle - start > AXI_PATIENCE) begin
+        reset_seen = !axi_resetn;
         break;
       end
       if (s_axi_awready && s_axi_wready) begin
@@ -876,6 +893,7 @@ module depth_convert_tb;
       forever begin
         @(posedge axi_clk);
         if (!axi_resetn || axi_cycle - start > AXI_PATIENCE) begin
+          reset_seen = !axi_resetn;
           break;
         end
         if (s_axi_bvalid && s_axi_bready) begin
@@ -888,7 +906,8 @@ module depth_convert_tb;
       @(negedge clk);
     end
     s_axi_bready = 1'b0;
-    if (axi_resetn && !answered) begin
+    // A reset of two axi_clk edges can end before this check, so the reset is remembered.
+    if (!reset_seen && !answered) begin
       fail($sformatf("AXI write of %08h to %03h got no response in %0d axi_clk cycles", data, address, AXI_PATIENCE));
     end
   endtask
@@ -897,7 +916,9 @@ module depth_convert_tb;
     longint start;
     longint start_read;
     bit     accepted_address;
+    bit     reset_seen;
     data = '0;
+    reset_seen = 1'b0;
     taken = -1;
     start_read = -1;
     accepted_address = 1'b0;
@@ -909,6 +930,7 @@ module depth_convert_tb;
     forever begin
       @(posedge axi_clk);
       if (!axi_resetn || axi_cycle - start > AXI_PATIENCE) begin
+        reset_seen = !axi_resetn;
         break;
       end
       if (s_axi_arready) begin
@@ -924,6 +946,7 @@ module depth_convert_tb;
       forever begin
         @(posedge axi_clk);
         if (!axi_resetn || axi_cycle - start > AXI_PATIENCE) begin
+          reset_seen = !axi_resetn;
           break;
         end
         if (s_axi_rvalid && s_axi_rready) begin
@@ -937,7 +960,7 @@ module depth_convert_tb;
       @(negedge clk);
     end
     s_axi_rready = 1'b0;
-    if (axi_resetn && taken < 0) begin
+    if (!reset_seen && taken < 0) begin
       fail($sformatf("AXI read of %03h got no data in %0d axi_clk cycles", address, AXI_PATIENCE));
     end
   endtask
@@ -1675,6 +1698,205 @@ module depth_convert_tb;
     expect_register(FITS_FAILED, 32'hFFFF_FFFF, case_meta[2]);
   endtask
 
+  // RESET SWEEPS
+  // Called at a falling clk edge. Each reset starts its own number of clk edges later and is
+  // sampled low on exactly core_reset_edges clk edges or axi_reset_edges axi_clk edges. A start
+  // below zero leaves that reset alone.
+  task automatic pulse_resets(input int core_start, input int axi_start);
+    int core_left;
+    int axi_left;
+    core_left = core_start < 0 ? 0 : core_reset_edges;
+    axi_left = axi_start < 0 ? 0 : axi_reset_edges;
+    while (core_left > 0 || axi_left > 0) begin
+      if (core_start == 0 && core_left > 0) begin
+        rst_n = 1'b0;
+      end
+      if (axi_start == 0 && axi_left > 0 && !axi_clk) begin
+        axi_resetn = 1'b0;
+      end
+      @(posedge clk);
+      if (!rst_n) begin
+        core_left--;
+      end
+      if (!axi_resetn && axi_clk) begin
+        axi_left--;
+      end
+      core_start = core_start > 0 ? core_start - 1 : core_start;
+      axi_start = axi_start > 0 ? axi_start - 1 : axi_start;
+      @(negedge clk);
+      if (core_left == 0) begin
+        rst_n = 1'b1;
+      end
+      if (axi_left == 0) begin
+        axi_resetn = 1'b1;
+      end
+    end
+  endtask
+
+  // One base write, behind a descriptor that holds its load when busy. Clk edges count from an
+  // aligned falling edge, so that edge A of the reset can fall before valid rises. Edge A is on
+  // edge at_edge (0 for no reset). Returns the edge of the handshake and the cycles from the
+  // handshake to the response.
+  task automatic swept_write(input int kind, input bit busy, input int at_edge, output int handshake_edge,
+                             output int span);
+    bit     answered;
+    bit     writer_done;
+    bit     pulse_done;
+    longint start;
+    handshake_edge = 0;
+    span = 0;
+    if (busy) begin
+      request_ready_percent = 0;
+      @(negedge clk);
+      push_probe(1, X, T);
+      wait_clk(20);
+    end
+    axi_align();
+    start = cycle;
+    writer_done = 1'b0;
+    pulse_done = 1'b0;
+    fork
+      begin
+        wait_clk(8);
+        axi_write(SURFACE_TABLE + 12'h8, table_b[2], 4'hF, answered);
+        writer_done = 1'b1;
+      end
+      begin
+        if (busy) begin
+          wait_clk(50);
+          request_ready_percent = 100;
+        end
+      end
+      begin
+        case (kind)
+          0: pulse_resets(at_edge - 1, -1);
+          1: pulse_resets(-1, at_edge - 1);
+          default: pulse_resets(at_edge - 1, at_edge - 1);
+        endcase
+        // a descriptor offered from edge B on
+        if (at_edge > 0 && kind != 1) begin
+          push_probe(int'($urandom_range(3)), X, T);
+        end
+        pulse_done = 1'b1;
+      end
+    join_none
+    wait (writer_done);
+    wait (pulse_done);
+    request_ready_percent = 100;
+    handshake_edge = int'(axi_write_cycle - start) + 1;
+    span = int'(axi_response_cycle - axi_write_cycle);
+  endtask
+
+  // Each reset alone, or both, with edge A on every clk edge from eight before the base write's
+  // handshake to three after its response, idle and behind a descriptor in flight, after an even
+  // and an odd number of loads. An AXI reset alone starts on axi_clk edges only.
+  task automatic test_reset_load(input int kind);
+    string name;
+    int    handshake_edge [2];
+    int    span [2];
+    int    ignored [2];
+    int    edge_a;
+    name = kind == 0 ? "core" : kind == 1 ? "AXI" : "both";
+    set_traffic(100, 100, 0, 6, 6, 100, 0, 100);
+    cycle_limit = 4000000;
+
+    // handshake lengths
+    for (int busy = 0; busy < 2; busy++) begin
+      program_table(table_a);
+      set_intake(1'b1);
+      @(negedge clk);
+      case_base = pushed;
+      swept_write(kind, busy, 0, handshake_edge[busy], span[busy]);
+      wait_idle("calibration", 4000);
+      if (handshake_edge[busy] < 2 || span[busy] <= 0 || span[busy] > 400) begin
+        fail($sformatf("a table write took %0d edges to its handshake and %0d cycles to its response",
+                       handshake_edge[busy], span[busy]));
+        return;
+      end
+      $display("table load, %s: handshake on edge %0d, response %0d cycles later",
+               busy ? "behind a descriptor" : "idle", handshake_edge[busy], span[busy]);
+    end
+
+    for (int busy = 0; busy < 2; busy++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int offset = -8; offset <= span[busy] + 3; offset++) begin
+          edge_a = handshake_edge[busy] + offset;
+          if (edge_a < 1) begin
+            continue;
+          end
+          // counting starts while axi_clk is high, so an even edge is an axi_clk edge
+          if (kind == 1 && edge_a % 2 != 0) begin
+            continue;
+          end
+          program_table(table_a);
+          if (parity) begin
+            write_register(SURFACE_TABLE, table_a[0]);
+          end
+          set_intake(1'b1);
+          @(negedge clk);
+          case_base = pushed;
+          swept_write(kind, busy, edge_a, ignored[0], ignored[1]);
+
+          if (kind != 0) begin
+            expect_register(CONTROL, 32'h1, 32'h0);
+            set_intake(1'b1);
+          end
+          wait_idle($sformatf("%s reset on edge %0d of a load (%s, %s)", name, offset,
+                              busy ? "busy" : "idle", parity ? "odd" : "even"), 4000);
+          probe_table($sformatf("probe after a %s reset on edge %0d of a load", name, offset));
+
+          // the toggles still pair up
+          program_table(table_b);
+          set_intake(1'b1);
+          probe_table($sformatf("probe after a load that follows a %s reset", name));
+          expect_register(STATUS, 32'h3, 32'h0);
+        end
+      end
+    end
+  endtask
+
+  // Both resets at their minimum length, from random traffic, with random start edges.
+  task automatic test_reset_random();
+    bit answered;
+    bit writer_done;
+    int core_start;
+    int axi_start;
+    cycle_limit = 4000000;
+    for (int round = 0; round < 12; round++) begin
+      set_traffic(int'($urandom_range(30, 100)), int'($urandom_range(30, 100)), int'($urandom_range(40)), 2,
+                  int'($urandom_range(2, 40)), int'($urandom_range(30, 100)), int'($urandom_range(40)),
+                  int'($urandom_range(30, 100)));
+      start_case("mixed", 1'b1);
+      wait_clk(int'($urandom_range(3000)));
+      writer_done = 1'b1;
+      if (chance(50)) begin
+        writer_done = 1'b0;
+        fork
+          begin
+            axi_write(SURFACE_TABLE + 12'(4 * $urandom_range(7)), $urandom, 4'hF, answered);
+            writer_done = 1'b1;
+          end
+        join_none
+        wait_clk(int'($urandom_range(24)));
+      end
+      @(negedge clk);
+      core_start = int'($urandom_range(3));
+      axi_start = int'($urandom_range(3));
+      $display("round %0d: rst_n from cycle %0d, axi_resetn from cycle %0d, %0d descriptors in flight", round,
+               cycle + core_start, cycle + axi_start, accepted - completed);
+      pulse_resets(core_start, axi_start);
+      wait (writer_done);
+
+      expect_register(CONTROL, 32'h1, 32'h0);
+      expect_register(STATUS, 32'h3, 32'h0);
+      expect_register(TILES_DONE, 32'hFFFF_FFFF, 32'h0);
+      expect_register(FITS_FAILED, 32'hFFFF_FFFF, 32'h0);
+      expect_register(SURFACE_TABLE + 12'(4 * $urandom_range(7)), 32'hFFFF_FFFF, 32'h0);
+      set_traffic(80, 80, 20, 4, 30, 80, 30, 80);
+      run_case("ops");
+    end
+  endtask
+
   // RUN
   task automatic finish_run();
     if (all_failures() == 0) begin
@@ -1694,6 +1916,12 @@ module depth_convert_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("core_reset_edges=%d", core_reset_edges)) begin
+      core_reset_edges = 4;
+    end
+    if (!$value$plusargs("axi_reset_edges=%d", axi_reset_edges)) begin
+      axi_reset_edges = 2;
     end
     void'($urandom(seed));
 
@@ -1795,6 +2023,10 @@ module depth_convert_tb;
       "workload": test_workload();
       "refit": test_refit();
       "axi": test_axi();
+      "reset_load_core": test_reset_load(0);
+      "reset_load_axi": test_reset_load(1);
+      "reset_load_both": test_reset_load(2);
+      "reset_random": test_reset_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
