@@ -45,13 +45,23 @@ which it is sampled high edge B.
   and abandons a surface-table load that was waiting. The AXI base write that
   asked for that load then gets its OKAY response with nothing loaded, so
   software writes the table again after a core reset. The L2 slice drops its
-  own outstanding responses on the same reset.
+  own outstanding responses on the same reset. A base write whose handshake
+  falls on an edge from edge A to edge B of a core reset also gets its OKAY
+  response with nothing loaded. One taken from edge B + 1 on loads the table.
 * An AXI reset alone returns every AXI register to zero, which clears
   ``CONTROL.intake_enable``, so ``barrier_desc_ready`` stays low until software
   sets it again. Descriptors already accepted finish normally, with the
   addresses of the clk-domain copy of the surface table, which the AXI reset
   does not touch. A base write waiting for its table load loses its load and
   gets no response, and the AXI reset also ends that transaction.
+
+The bench runs ``reset_load_core``, ``reset_load_axi`` and ``reset_load_both``
+place edge A of each reset alone, and of both together, on every ``clk`` edge
+(every ``axi_clk`` edge for the AXI reset alone) from eight edges before a base
+write's handshake to three after its response. The load is either idle or held
+behind a descriptor, after an even and after an odd number of earlier loads.
+The run ``reset_random`` applies both resets at their minimum lengths, starting
+up to three cycles apart, in random traffic from a random initial state.
 
 Handshakes
 ----------
