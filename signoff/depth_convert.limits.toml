@@ -100,3 +100,10 @@ max = 8.0
 [[goal]]
 figure = "bench_texture_cycles_per_tile"
 max = 10.0
+
+# OUTLINE FIXED AT RTL FREEZE
+# 48% at the frozen netlist gave a core of 253.044 x 168.750 um, die 257.364 x 173.070 um.
+[[goal]]
+figure = "die_area_um2"
+min = 44541.0
+max = 44543.0
