@@ -48,9 +48,9 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) flow/synth.tcl $(FLOW_SETUP))
 # FLOORPLAN AND POWER GRID
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,flow/floorplan.tcl flow/scan.tcl $(FLOW_SETUP))
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,flow/floorplan.tcl flow/regions.tcl flow/scan.tcl $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
-	@grep "^Core\|^Swapped\|^Pass band" $(FLOW_DIR)/logs/floorplan.log
+	@grep "^Core\|^Swapped\|^Pass band\|^Fence\|^Mouth" $(FLOW_DIR)/logs/floorplan.log
 
 pdn: $(PDN_DB)
 
@@ -60,13 +60,13 @@ $(PDN_DB): $(FLOORPLAN_DB) $(call stamp,flow/pdn.tcl $(FLOW_SETUP))
 # PLACEMENT
 global: $(GLOBAL_DB)
 
-$(GLOBAL_DB): $(PDN_DB) $(call stamp,flow/global_place.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(GLOBAL_DB): $(PDN_DB) $(call stamp,flow/global_place.tcl flow/scan.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/global_place.tcl,global_place)
 	@grep "^Stitched" $(FLOW_DIR)/logs/global_place.log
 
 place: $(PLACED_DB) reports picture
 
-$(PLACED_DB): $(GLOBAL_DB) $(call stamp,flow/detail_place.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(PLACED_DB): $(GLOBAL_DB) $(call stamp,flow/detail_place.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/detail_place.tcl,detail_place)
 
 reports: $(PLACED_DB) flow/report.tcl
@@ -123,23 +123,41 @@ function:
 early: $(GLOBAL_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB) -j $(NUM_CORES)
 
-ci: model-test function ci-place early
+ci: model-test function lanes reset-sweep ci-place early
 
 # CLOCK TREE AND GLOBAL ROUTE
 CTS_DB := $(FLOW_DIR)/cts/$(TOP).odb
 GROUTE_DB := $(FLOW_DIR)/groute/$(TOP).odb
 
+# MACRO CROSSINGS
+# No signal net may run over a macro. The folder of the database names its
+# stage, which decides whether pins, guides or wires are read.
+CROSSINGS_DB ?= $(GROUTE_DB)
+CROSSINGS_STAGE ?= $(notdir $(patsubst %/,%,$(dir $(CROSSINGS_DB))))
+CROSSINGS_DIR := $(FLOW_DIR)/crossings
+CROSSINGS_LOG := $(FLOW_DIR)/logs/macro_crossings_$(CROSSINGS_STAGE).log
+
+.PHONY: macro-crossings
+
+macro-crossings: $(CROSSINGS_DB)
+	@mkdir -p $(CROSSINGS_DIR) $(FLOW_DIR)/logs
+	@STAGE=$(CROSSINGS_STAGE) CHECK_DB=$(CROSSINGS_DB) REPORT=$(CROSSINGS_DIR)/crossings.$(CROSSINGS_STAGE).rpt \
+	    openroad -python -exit -threads 1 scripts/macro_crossings.py > $(CROSSINGS_LOG) 2>&1; status=$$?; \
+	grep "^signal nets\|^crossing:\|^flanking:\|^PASS\|^FAIL\|^run time" $(CROSSINGS_LOG) || tail -20 $(CROSSINGS_LOG); \
+	exit $$status
+
+
 .PHONY: cts groute
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DB) $(call stamp,flow/clock.tcl flow/timing_summary.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(CTS_DB): $(PLACED_DB) $(call stamp,flow/clock.tcl flow/timing_summary.tcl flow/regions.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/clock.tcl,clock)
 	@cat $(FLOW_DIR)/cts/reports/timing.cts.rpt $(FLOW_DIR)/cts/reports/sram_clock.rpt
 
 groute: $(GROUTE_DB)
 
-$(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl flow/timing_summary.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/global_route.log
 	@cat $(FLOW_DIR)/groute/reports/timing.groute.rpt $(FLOW_DIR)/groute/reports/timing.repair.rpt
@@ -193,6 +211,8 @@ signoff: $(FINAL_GDS)
 	  $(MAKE) --no-print-directory $$check > $(FLOW_DIR)/logs/$$check.log 2>&1 \
 	    && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory macro-crossings CROSSINGS_DB=$(FINAL_DB) > $(FLOW_DIR)/logs/crossings_final.log 2>&1 \
+	  && echo "PASS macro-crossings" || { echo "FAIL macro-crossings"; status=1; }; \
 	wait $$command; \
 	tail -1 $(FLOW_DIR)/logs/signoff.log; \
 	tail -1 $(FLOW_DIR)/logs/signoff.log | grep -q "^SIGNOFF PASS" || status=1; \
@@ -205,29 +225,35 @@ xcheck:
 	python3 scripts/reset_xcheck.py --out build/xcheck
 
 # HAND-OFF VIEWS
-# The SS session writes the abstract, the netlist and the SDC beside its
-# Liberty view. Each corner has a session of its own.
+# Each corner has a session of its own. The SS session writes the abstract,
+# both netlists and the functional SDC beside its Liberty view, and the shift
+# SDC is written in a session of its own.
 VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_SOURCES := $(call stamp,flow/views.tcl $(SDC_FILES) $(FLOW_SETUP))
 FINAL_SPEFS := $(foreach corner,SS TT FF,$(FLOW_DIR)/final/$(TOP).$(corner).spef)
 VIEW_SPEFS := $(patsubst $(FLOW_DIR)/final/%,$(VIEWS_DIR)/%,$(FINAL_SPEFS))
-SS_VIEWS := $(VIEWS_DIR)/$(TOP).SS.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc
-VIEW_PORTS := l2_req_valid l2_wr_data[0] barrier_done_valid pass_out_data[0] s_axi_rvalid \
-              l2_rd_data[0] barrier_desc_valid pass_in_data[0] s_axi_wvalid
+SS_VIEWS := $(VIEWS_DIR)/$(TOP).SS.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+            $(VIEWS_DIR)/$(TOP).physical.v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/README
+VIEW_FILES := $(SS_VIEWS) $(VIEWS_DIR)/$(TOP).FF.lib $(VIEWS_DIR)/$(TOP)_shift.sdc \
+              $(VIEWS_DIR)/$(TOP).gds $(VIEW_SPEFS)
+VIEW_CHECK := python3 scripts/check_views.py --flow $(FLOW_DIR) --threads $(NUM_CORES)
 
-.PHONY: views check-views
+.PHONY: views check-views check-views-broken
 
-views: $(SS_VIEWS) $(VIEWS_DIR)/$(TOP).FF.lib $(VIEWS_DIR)/$(TOP).gds $(VIEW_SPEFS) check-views
+views: $(VIEW_FILES) check-views
 
 # The final stage writes the SPEF beside its database.
 $(FINAL_SPEFS): $(FINAL_DB)
 	@test -s $@ || { echo "$@ is missing after the final stage"; exit 1; }
 
-$(SS_VIEWS) &: $(FINAL_DB) $(FLOW_DIR)/final/$(TOP).SS.spef $(call stamp,flow/views.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(SS_VIEWS) &: $(FINAL_DB) $(FLOW_DIR)/final/$(TOP).SS.spef $(VIEW_SOURCES)
 	$(call run,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl,views_SS)
 
-$(VIEWS_DIR)/$(TOP).FF.lib: $(FINAL_DB) $(FLOW_DIR)/final/$(TOP).FF.spef \
-    $(call stamp,flow/views.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(VIEWS_DIR)/$(TOP).FF.lib: $(FINAL_DB) $(FLOW_DIR)/final/$(TOP).FF.spef $(VIEW_SOURCES)
 	$(call run,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl,views_FF)
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(FINAL_DB) $(FLOW_DIR)/final/$(TOP).SS.spef $(VIEW_SOURCES)
+	$(call run,VIEW_CORNER=SS VIEW_MODE=shift $(OPENROAD) flow/views.tcl,views_shift)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -237,8 +263,22 @@ $(VIEW_SPEFS): $(VIEWS_DIR)/%: $(FLOW_DIR)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-check-views: $(VIEWS_DIR)/$(TOP).SS.lib $(VIEWS_DIR)/$(TOP).FF.lib
-	python3 scripts/check_views.py $^ $(patsubst %,'%',$(VIEW_PORTS))
+# Every view is read back and compared with the final database: pins
+# against the layout, each Liberty's port timing against the block's own at
+# its corner, cell counts, parasitics and constraints.
+check-views: $(VIEW_FILES)
+	$(VIEW_CHECK)
+
+# One run with a pin of the LEF moved 1 um and the SS arcs of one input
+# scaled by 1.25. It must fail, and on exactly those two ports.
+check-views-broken: $(VIEW_FILES)
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(VIEW_CHECK) --work $(FLOW_DIR)/view_check_broken --break-lef l2_req_valid \
+	    --break-liberty 'pass_in_data[0]' > $(FLOW_DIR)/logs/check_views_broken.log 2>&1; test $$? -eq 1
+	@grep "^FAIL views: LEF: pin l2_req_valid:" $(FLOW_DIR)/logs/check_views_broken.log
+	@grep "^FAIL views: Liberty SS: pass_in_data\[0\]" $(FLOW_DIR)/logs/check_views_broken.log
+	@test $$(grep -c "^FAIL views:" $(FLOW_DIR)/logs/check_views_broken.log) -eq 3
+	@echo "PASS: the moved pin and the scaled arcs both fail the view check"
 
 # SCAN SHIFT SIMULATION
 FINAL_NETLIST := $(FLOW_DIR)/final/$(TOP).v
@@ -289,3 +329,20 @@ check-targets:
 	  done; \
 	done
 	python3 scripts/target_summary.py $(TARGETS_DIR)
+
+# BENCH AT OTHER LANE COUNTS AND RESET SWEEPS
+# Both targets run on the RTL alone. Each builds the bench once for every lane count.
+BENCH_DIR ?= build/bench
+BENCH_THREADS ?= 4
+
+.PHONY: lanes reset-sweep
+
+lanes:
+	python3 scripts/bench_runs.py --lanes 4 8 --build $(BENCH_DIR)/lanes --jobs $(BENCH_THREADS)
+
+reset-sweep:
+	python3 scripts/bench_runs.py --lanes 2 --build $(BENCH_DIR)/reset --jobs $(BENCH_THREADS) \
+	    --run "+test=reset_load_core +seed=21" \
+	    --run "+test=reset_load_axi +seed=22" \
+	    --run "+test=reset_load_both +seed=23" \
+	    --run "+test=reset_random +seed=24 +verilator+rand+reset+2 +verilator+seed+24"

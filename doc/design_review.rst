@@ -117,6 +117,68 @@ record under runs/.
        with intake closed and drained. An AXI reset loads nothing.
      - ``reset_axi``
 
+Review of the floorplan change
+------------------------------
+
+The floorplan was revised after the first full pass, and the revision was
+reviewed the same way, by working cases through it with the frozen outline,
+the macro and layer facts and the first pass's figures. The channel mouths,
+the west pin pitch and the pass pins were recomputed and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A datapath strip over the macro row (x 45 to 123.6, y 86 to 168.75)
+       is 6,504 um2. The register file, two lanes and the converters need
+       about 9,400 um2 at 55%, so the strip would sit at 79% to 110% while
+       the fit column held 45% of the free area. The L2 block would also
+       cover the mouth of C0.
+     - high
+     - Register file, lanes and fit in a north-east fence, the sequencer,
+       pack converter and plane-store wrapper in a south-east fence beside the
+       plane store, and the L2 port with the converters in a north-west fence
+       over the channel mouths. Each fence is sized from its synthesized
+       area at about 55% once placed.
+     - region densities at placement (runs, second floorplan), the layout
+       picture and ``make check-floorplan``
+   * - R15
+     - Stacked instances abut through the pass pins, so a clock pin on the
+       north edge faces the neighbour's south edge, where nothing can reach
+       it, because M8 and M9 carry power alone.
+     - high
+     - Only the pass pins are on the north and south edges. Clock, reset and
+       scan pins are on the east edge between the barrier and AXI4-Lite
+       groups.
+     - ``make check-floorplan`` (pin sides and east order) and the LEF view
+       check
+   * - R16
+     - Channel fences that hold only the wrapper registers push the leaf
+       buffers and repair buffers out of the channel, so a sink at y 20 is
+       more than 45 um from its leaf buffer, as on the first pass (387 ps of
+       clock slew).
+     - medium
+     - Tree, tap and repair cells join the fence of their loads before each
+       legalization, and leaves that reach two fences are split.
+     - clock-tree slew at every register from ``make check-targets`` at each
+       corner and mode, and the sign-off clocks check
+   * - R17
+     - The plane-store pins face east while the T to X stencil comes from the
+       L2 block, so an L-shaped route from (40, 104) to (125, 21) runs
+       83.6 um over S1 to P1 on M6, where no buffer can be placed.
+     - medium
+     - Signals are blocked on M5 to M7 over every macro, so every wire stays
+       north of the row or in a channel, and repair runs on global-route
+       parasitics.
+     - ``make macro-crossings`` at global route and on the final database
+       (no net over a macro)
+
 Two further results need no fix and are stated in the plan:
 
 * A quotient of 256 x difference / d never ends in exactly one half for d from

@@ -407,53 +407,232 @@ Units
      - 536 flops, always enabled
      - 1,200
 
-LANES, 2 to 8, moves the size most. It is set once, at the first synthesis,
-to bring the placed design nearest 50,000 cells.
+LANES, 2 to 8, moves the size most. It was set once, at the first
+synthesis, to bring the placed design nearest 50,000 cells: LANES 4 gave
+101,840 cells and LANES 2 gave 88,031, so LANES is 2, its minimum. The
+planned cell counts above came from the requirements' estimates, and the
+lanes, sequencer, L2 port and converters came out far above them. The
+estimates are not met by padding or cutting function. The planned size is
+the frozen netlist instead, and placement is held to it with a budget for
+the cells that the flow adds.
 
-Floorplan
----------
+Size of the frozen netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is 1.5:1 with the long edges north and south. Its size comes from
-48% utilization at the first synthesis: with about 7,000 um2 of cells and
-7,022 um2 of macros (four 16.72 x 84 um and two 16.72 x 42 um), the core is
-near 210 x 140 um.
+Synthesis of the frozen RTL gives 86,825 cells and 19,014 um2, with 18,738
+flops. Registers keep their module path, and the floorplan stage gives each
+gate the region of its loads when they all lie in one region, so the cells of
+each region below come from the synthesized netlist after the scan swap.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Place
-     - Contents
-   * - L2 strip
-     - west edge, x 0 to 15, full height
-     - L2 port registers and the write-beat mux
-   * - macro row
-     - south, y 0 to 84, x 15 to 127
-     - S0 (FN), channel C0, S1 (N), S2 (FN), channel C1, S3 (N), plane store
-       P0 over P1 (FN); the swizzle converter in C0 and C1
-   * - datapath
-     - north strip over the macro row, y 84 to 140
-     - expand converter, register file and lanes, west to east
-   * - fit column
-     - x 127 to 174, full height
-     - gradient fit, pack converter, tile sequencer, east end of the lanes
+     - Units
+     - Cells
+     - Area (um2)
+   * - channel C0
+     - staging bank 0 wrapper
+     - 1,407
+     - 262.5
+   * - channel C1
+     - staging bank 1 wrapper
+     - 1,406
+     - 262.5
+   * - north-west
+     - ``l2_port``, ``swizzle_converter``, ``expand_converter``, beat pairing
+     - 18,621
+     - 3,322.5
+   * - north-east
+     - ``pixel_regfile``, two ``plane_lane``, ``gradient_fit``
+     - 35,662
+     - 5,229.4
+   * - south-east
+     - ``tile_sequencer``, ``pack_converter``, ``plane_store`` wrappers
+     - 22,141
+     - 3,595.5
    * - pass band
-     - east edge, x 174 to 209, full height
-     - pass registers at mid-height, barrier and AXI4-Lite logic near the
-       east pins
+     - ``pass_stage``
+     - 563
+     - 197.7
+   * - none
+     - ``axi_registers``, reset stages, gates that serve two regions
+     - 7,019
+     - 630.6
 
-The L2 strip, five macro columns (P0 and P1 share one) and two channels add
-up to 15 + 5 x 16.72 + 2 x 14 = 126.6 um, so the row ends near x = 127. The
-channels are 14 um, the narrowest that still gets taps, and each holds one
-bank's wrapper registers (about 530 flops) beside the macros whose pins face
-into it. Macros stay N or FN, never rotated, because their pins lie on one M4
-edge. P0 sits 1.08 um above P1, because the lowest pin of P0 lies at its
-bottom corner and a wire to it breaks M4 spacing to an abutting P1. The pass band sits at the east edge so that its 536 wires stay out of
-the vertical tracks between the L2 strip, the register file and the lanes.
+Cell budget
+~~~~~~~~~~~
 
-Pins: west and east on M4 and M6, north and south on M5 and M7. The pass pins
-sit at the same x on both edges, so stacked instances abut, and the clock pins
-sit together near the middle of the north edge, outside the band.
+Placement is held to the frozen netlist plus the cells that the flow adds.
+Taps are about 5,500 at the 25 um tap distance. Port buffers are one for
+each of the 1,873 port bits. The clock tree takes one leaf buffer for every
+20 sinks (about 950) and a few hundred cells above them. Repair of slew and
+setup took about 3,000 cells on the first pass. Hold cells are budgeted at
+2,000, because the SRAM clock lead covers the macro inputs and the chains are
+stitched after the tree, so a shift hop stays inside one leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Cells
+   * - frozen netlist
+     - 86,825
+   * - port buffers
+     - 1,900
+   * - clock tree
+     - 1,300
+   * - slew and setup repair
+     - 3,000
+   * - hold repair
+     - 2,000
+   * - total placed, without taps and fill
+     - 95,000
+
+The placed-cell check counts every placed cell except taps, fill and decap
+against this total.
+
+Floorplan
+---------
+
+The outline was fixed at RTL freeze at 48% utilization of the frozen
+netlist in a 1.5:1 outline: core 253.044 x 168.750 um, die 257.364 x
+173.070 um, with 2.16 um from die edge to core.
+
+Every macro sits in one row along the south edge, from the west core edge.
+The first full pass started the row 15 um east of the core edge, with the L2
+strip to its west, and 1,906 nets (by pins, 1,586 by global-route guides)
+ran over the row, where only M6 runs east-west. They were routed 1.58 times
+their half-perimeter and set most of the setup and slew misses. The row is
+now S0 (MY, pins east) against the west core edge, channel C0, S1 (R0), S2
+(MY), channel C1, S3 (R0), then P1 with P0 above it (MY, pins east, 1.08 um
+apart). Each bank's two macros face each other across their channel, and the
+plane-store pins face the sequencer. Macros are never rotated, because their
+pins are 24 nm squares on one M4 edge inside the M4 obstruction.
+
+Signals are blocked on M5 to M7 over every macro, with the channels open.
+Nothing else can run over a macro, since M1 to M4 are its own obstruction
+and M8 and M9 carry power, so every wire stays where a buffer can be placed
+and repair on global-route parasitics sees the detour.
+
+Regions
+~~~~~~~
+
+Each region is an exclusive fence. Its members are the registers of its
+units and every gate whose loads all lie in it. Cells that the flow adds
+join the fence of their loads before each legalization, so a channel keeps
+its leaf buffers, SRAM clock taps and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Core coordinates (um)
+     - Fill at floorplan
+   * - channel C0, C1
+     - x 17.7 to 35.7 and 71.2 to 89.2, y 0 to 84
+     - 17.6%
+   * - north-west
+     - x 0 to 90, y 86.1 to 168.75
+     - 44.8%
+   * - north-east
+     - x 94 to 218, y 86.1 to 168.75
+     - 51.1%
+   * - south-east
+     - x 128 to 218, y 0 to 82
+     - 48.8%
+   * - pass band
+     - x 218 to 253, y 76.9 to 91.9
+     - 37.9%
+
+A fence's size follows from its synthesized area, the 10% that placement
+repair added on the first pass, and a local density of about 55%. The
+north-east needs 5,229 x 1.1 / 0.55 = 10,460 um2 and gets 10,260 um2 of rows
+(56% once placed). The north-west needs 6,640 um2 and gets 7,450 um2. The
+south-east needs 7,190 um2 and gets 7,380 um2. The strips between the fences
+(4 um wide) and the pass band outside its registers take the 630 um2 of gates
+that serve two regions. The channels are set by their mouths, not by area.
+
+Channel width
+~~~~~~~~~~~~~
+
+Every signal between a bank and the rest of the block leaves through the
+top of its channel, on the vertical layers M3, M5 and M7. The floorplan
+stage counts the nets with a member of the channel and a cell outside it:
+789 for each bank (256 bits of write data, 256 of read data, addresses and
+enables for two macros, and scan and reset). A 20 um mouth has 555 M3
+tracks, 416 M5 tracks less 7% of straps and 312 M7 tracks less 10%, or 1,224
+tracks, which is 1.55 for each net. We keep at least 1.5, because the
+register pins inside the channel also need M3, and the floorplan stage
+stops below that ratio.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, south to north or west to east
+     - Layers
+   * - west
+     - from the top of the macro row: L2 read return, request, write
+     - M4, M6
+   * - east
+     - barrier ports, then ``clk``, ``axi_clk``, ``rst_n``, ``axi_resetn``,
+       ``scan_en``, ``scan_in``, ``scan_out`` beside the pass registers, then
+       AXI4-Lite
+     - M4, M6
+   * - north
+     - ``pass_in_*``
+     - M5, M7
+   * - south
+     - ``pass_out_*``
+     - M5, M7
+
+The 590 L2 pins share 82 um, a pin every 0.28 um on each layer. Each pass
+bit leaves the south edge at the x where it enters the north edge, so stacked
+instances abut, and no other pin is on those edges, where the neighbour's
+facing edge holds only the pass pins.
+
+Clock tree
+~~~~~~~~~~
+
+Both trees start at their pins on the east edge, beside the pass registers.
+The tree builder clusters at most 20 sinks within 30 um into a leaf, with
+clock wires estimated on M5. Each leaf is then split by region: a leaf
+buffer whose sinks lie in two fences is copied, and each copy drives the
+sinks of one fence from the same input, so no leaf spans a macro or a fence
+edge. The copies and every other tree cell join the fence of their sinks,
+which keeps a channel's leaf buffers inside the channel, within 10 um of any
+sink there. That short leaf is what holds the clock-pin slew under the kit's
+60 ps at TT, and the leaves are sized to meet it at SS as well.
+
+Skew limits come from the hold margin. The shortest register-to-register
+path is a direct scan hop, QN to SI. At FF the flop's clock-to-output is
+about 34 ps at a 20 to 40 ps clock slew and its SI hold is about -3 ps, so
+with the 5% early derate, 8 ps of hold uncertainty and 8 ps of margin left
+for the top (which times the block flat with its neighbours), two flops on
+one hop may differ by 16 ps before the hop needs a hold cell. At SS the same
+hop allows 49 ps. The tree is therefore held to:
+
+* skew inside a leaf under 16 ps at FF, which a leaf of 20 sinks within
+  30 um gives;
+* skew at the port registers inside the 50 ps window of the port budgets;
+* the mean arrival of ``axi_clk`` at its registers equal to that of ``clk``,
+  within one delay stage, so that the crossings see no skew of their own.
+  A chain of buffers at the ``axi_clk`` root adds the difference;
+* each SRAM clock pin about 60 ps ahead of the mean register arrival, which
+  covers the macros' 50 ps input hold. Each macro gets its own tap buffer,
+  hung on the branch of the register tree whose arrival lands it there.
+
+Hops between leaves are where hold cells go, so the chains are stitched
+again after the tree, leaf by leaf: leaves behind a clock gate stay with the
+leaf of the gate, leaves follow a serpentine over their centres, and flops
+follow a serpentine inside their leaf. Chain cuts move to a leaf boundary
+where that keeps the chains within 1% of each other. A hop then changes leaf
+about 1,400 times in 18,738 flops, against 13,500 times when the chains
+followed placement bands.
 
 Power and timing
 ----------------

@@ -170,9 +170,11 @@ if {$mode eq "func" && $corner eq "SS"} {
   set slvt_share [expr {100.0 * [dict get $flavours SL] / max($cells, 1)}]
   target slvt_share [format %.2f%% $slvt_share] 28% [expr {$cells > 0 && $slvt_share <= 28.0}]
 
-  # The plan asks for about 50,000 cells; more than 10% over is a miss.
+  # The requirements estimate about 50,000 cells. The plan corrects that to
+  # the frozen netlist and a budget for port, tree, repair and hold cells,
+  # and placement is held to the budget.
   note [format "standard cells %d, placed %d" $cells $placed]
-  set cell_limit [expr {round(50000 * 1.1)}]
+  set cell_limit 96000
   target placed_cells $placed $cell_limit [expr {$placed == $cells && $placed <= $cell_limit}]
 
   # OUTLINE

@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/timing_summary.tcl
+source flow/regions.tcl
+source flow/scan.tcl
 
 set out $flow_dir/cts
 set reports $out/reports
@@ -67,8 +69,18 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# LEAVES AND SCAN
+# Leaves that reach two regions are split, so that every leaf serves one
+# region, and the chains are stitched again leaf by leaf, so that a shift
+# hop stays between flops of one leaf.
+lassign [split_leaves $block] split_count copy_count
+puts "Split $split_count leaves across regions with $copy_count copies"
+
 set ::clock_tree_built 1
 read_sdc constraints/depth_convert_func.sdc
+estimate_parasitics -placement
+puts "Chains of [restitch_by_leaf $block] flops"
+report_scan_hops $block
 estimate_parasitics -placement
 
 # CROSSING BALANCE
@@ -211,13 +223,16 @@ repair_timing -setup -repair_tns 100 -max_passes 5
 set before_hold [llength [$block getInsts]]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -setup_margin 20 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 
 # LEGALIZATION
-detailed_placement
+puts "Joined [join_fences $block] tree and repair cells to their fences"
+# Free cells that the resizer put inside a fence must leave it, which can
+# take them further than the default search.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/regions.tcl
 
 set out $flow_dir/place
 read_db $out/$design.global.odb
@@ -21,7 +22,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
 # LEGALIZATION
-detailed_placement
+puts "Joined [join_fences [ord::get_db_block]] repair cells to their fences"
+# Free cells that the resizer put inside a fence must leave it, which can
+# take them further than the default search.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

@@ -66,12 +66,12 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # MACRO ROW
-# West to east along the south edge: S0 (FN), channel C0, S1 (N), S2 (FN),
-# channel C1, S3 (N), then the plane store with P0 over P1 (FN). Each macro
-# has its pins on one edge, so a bank's two macros face each other across
-# their channel and the plane store faces the fit column.
-set l2_strip 15.0
-set channel 14.0
+# West to east along the south edge: S0 against the west core edge with its
+# pins east, channel C0, S1, S2, channel C1, S3, then the plane store with P0
+# over P1, pins east. A bank's two macros face each other across their
+# channel, and every signal of a bank leaves through the channel mouth at
+# the top of the row, under the L2 pins.
+set channel 20.0
 proc macros_of {block master} {
   set found {}
   foreach inst [$block getInsts] {
@@ -84,10 +84,11 @@ proc macros_of {block master} {
 lassign [macros_of $block fakeram_256x128] s0 s1 s2 s3
 lassign [macros_of $block fakeram_256x64] p0 p1
 set staging_width 16.72
+set staging_height 84.0
 set store_height 42.0
 set store_gap 1.08                  ;# keeps the lowest P0 pin off P1's M4 obstruction
 
-set x [expr {$core_x + $l2_strip}]
+set x $core_x
 place_macro -macro_name $s0 -location [list $x $core_y] -orientation MY
 set c0 [list [expr {$x + $staging_width}] [expr {$x + $staging_width + $channel}]]
 set x [lindex $c0 1]
@@ -100,6 +101,7 @@ place_macro -macro_name $s3 -location [list $x $core_y] -orientation R0
 set x [expr {$x + $staging_width}]
 place_macro -macro_name $p1 -location [list $x $core_y] -orientation MY
 place_macro -macro_name $p0 -location [list $x [expr {$core_y + $store_height + $store_gap}]] -orientation MY
+set store_right [expr {$x + $staging_width}]
 set macro_top [expr {$core_y + 2 * $store_height + $store_gap}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -116,46 +118,105 @@ set halo 1.0
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo -halo_width_y $halo
 
-# CHANNEL MOUTHS
-# Every bank signal leaves its channel through the top, so the placer keeps
-# the top 6 um of each channel and 4 um above it free. The blockages are
-# soft, so repair buffers may still go there.
-foreach span [list $c0 $c1] {
-  lassign $span left right
-  create_blockage -region [list $left [expr {$macro_top - 6.0}] $right [expr {$macro_top + 4.0}]] -soft
+# FENCES
+source flow/regions.tcl
+set region_of [assign_regions $block]
+set members [dict create]
+dict for {inst name} $region_of {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend members $name $inst
+  }
 }
 
-# PASS BAND
+# Channels hold their bank's wrapper registers, and later their leaf
+# buffers, SRAM clock taps and repair buffers. The mouth needs 1.5 free
+# vertical tracks for each net that leaves it.
+set fences [dict create]
+foreach name {channel0 channel1} span [list $c0 $c1] {
+  lassign $span left right
+  dict set fences $name [list [expr {$left + $halo}] $core_y [expr {$right - $halo}] [expr {$core_y + $staging_height}]]
+}
+
+# The L2 port and the converters over the channel mouths in the north-west,
+# the register file, lanes and fit in the north-east, and the sequencer,
+# pack converter and plane-store wrapper beside the plane-store pins. Each
+# box is sized in the plan for about 55% once placement has added its
+# buffers. The strips left between the fences take the gates that serve
+# two regions.
+set north_bottom [expr {$macro_top + 1.0}]
+set east_edge [expr {$core_right - 35.0}]
+set northwest_right [expr {$core_x + 90.0}]
+set northeast_left [expr {$core_x + 94.0}]
+set southeast_left [expr {$store_right + 4.4}]
+set southeast_top [expr {$core_y + 82.0}]
+dict set fences northwest [list $core_x $north_bottom $northwest_right $core_top]
+dict set fences northeast [list $northeast_left $north_bottom $east_edge $core_top]
+dict set fences southeast [list $southeast_left $core_y $east_edge $southeast_top]
+
 # The pass-through registers sit at mid-height across the east band, so
 # that each bit runs straight from its north pin to its south pin.
-set band_width 35.0
-set band_left [expr {$core_right - $band_width}]
+set band_left $east_edge
 set pass_height 15.0
 set pass_bottom [expr {$core_y + ($core_height - $pass_height) / 2}]
 set pass_top [expr {$pass_bottom + $pass_height}]
-set pass_paths {}
-set instances [open $flow_dir/synth/$design.instances]
-foreach line [split [read $instances] "\n"] {
-  if {[lindex $line 0] eq "pass_stage"} {
-    lappend pass_paths [lindex $line 1]
+dict set fences pass_stage [list $band_left $pass_bottom $core_right $pass_top]
+
+set fence_fill_limit 0.60
+dict for {name box} $fences {
+  if {![dict exists $members $name]} {
+    error "fence $name has no members"
+  }
+  set region [make_fence $block $name $box [dict get $members $name]]
+  set fill [fence_fill $block $region]
+  puts [format "Fence %-10s %s holds %d cells at %.1f%%" $name $box \
+      [llength [dict get $members $name]] [expr {100 * $fill}]]
+  if {$fill > $fence_fill_limit} {
+    error [format "fence %s is %.1f%% full, above %.0f%%" $name [expr {100 * $fill}] [expr {100 * $fence_fill_limit}]]
   }
 }
-close $instances
-set region [odb::dbRegion_create $block pass_stage]
-odb::dbBox_create $region [expr {round($band_left * $dbu)}] [expr {round($pass_bottom * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round($pass_top * $dbu)}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region pass_stage]
-set pass_count 0
+set free 0
 foreach inst [$block getInsts] {
-  foreach path $pass_paths {
-    if {[string first "$path." [$inst getName]] == 0} {
-      $group addInst $inst
-      incr pass_count
+  if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
+    incr free
+  }
+}
+puts "Fences leave $free cells free"
+puts "Pass band region holds [llength [dict get $members pass_stage]] cells"
+
+# CHANNEL MOUTHS
+# Nets between a channel's members and the rest of the block leave through
+# the mouth on M3, M5 and M7. Straps take their share of M5 and M7.
+set vertical_tracks 0.0
+foreach {layer pitch strap_share} {M3 0.036 0.0 M5 0.048 0.071 M7 0.064 0.100} {
+  set vertical_tracks [expr {$vertical_tracks + (1.0 - $strap_share) * $channel / $pitch}]
+}
+foreach name {channel0 channel1} {
+  set inside [dict create]
+  foreach inst [dict get $members $name] {
+    dict set inside $inst 1
+  }
+  set mouth_nets 0
+  set seen [dict create]
+  foreach inst [dict get $members $name] {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [dict exists $seen $net] || [$net getSigType] ne "SIGNAL"} continue
+      dict set seen $net 1
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {![dict exists $inside $other_inst] && ![[$other_inst getMaster] isBlock]} {
+          incr mouth_nets
+          break
+        }
+      }
     }
   }
+  puts [format "Mouth of %s: %d nets, %.0f free vertical tracks, %.2f a net" $name $mouth_nets \
+      $vertical_tracks [expr {$vertical_tracks / max(1, $mouth_nets)}]]
+  if {$vertical_tracks < 1.5 * $mouth_nets} {
+    error "mouth of $name has fewer than 1.5 tracks a net"
+  }
 }
-puts "Pass band region holds $pass_count cells of [llength $pass_paths] pass stage instances"
 
 # PINS
 proc ports_like {block pattern} {
@@ -201,22 +262,26 @@ proc place_edge_pins {names edge layers first last die} {
 }
 set die [list $die_width $die_height]
 
-# L2 on the west edge, reads beside the staging banks and writes beside the
-# expand converter.
+# L2 on the west edge north of the macro row: read return nearest the row,
+# then request, then write.
 set l2_reads [concat [ports_like $block l2_rd_valid] [ports_like $block l2_rd_ready] \
     [ports_like $block l2_rd_data*]]
 set l2_requests [ports_like $block l2_req_*]
 set l2_writes [concat [ports_like $block l2_wr_valid] [ports_like $block l2_wr_ready] \
     [ports_like $block l2_wr_strb*] [ports_like $block l2_wr_data*]]
 set l2_all [concat $l2_reads $l2_requests $l2_writes]
-place_edge_pins $l2_all west {M4 M6} [expr {$core_y + 1.0}] [expr {$core_top - 1.0}] $die
+place_edge_pins $l2_all west {M4 M6} [expr {$macro_top + 1.0}] [expr {$core_top - 0.5}] $die
 
-# Barrier ports below the pass registers and AXI4-Lite above them, on the
-# east edge.
+# East edge, south to north: barrier ports, then the clock, reset and scan
+# pins beside the pass registers, then AXI4-Lite. No pin but the pass bits
+# goes on the north or south edge, where stacked instances abut.
 place_edge_pins [ports_like $block barrier_*] east {M4 M6} [expr {$core_y + 10.0}] \
-    [expr {$pass_bottom - 5.0}] $die
-place_edge_pins [concat [ports_like $block axi_resetn] [ports_like $block s_axi_*]] east {M4 M6} \
-    [expr {$pass_top + 5.0}] [expr {$core_top - 10.0}] $die
+    [expr {$pass_bottom - 4.0}] $die
+set control_pins [concat clk axi_clk rst_n axi_resetn scan_en [ports_like $block scan_in*] \
+    [ports_like $block scan_out*]]
+place_edge_pins $control_pins east {M4 M6} [expr {$pass_bottom - 2.0}] [expr {$pass_top + 2.0}] $die
+place_edge_pins [ports_like $block s_axi_*] east {M4 M6} [expr {$pass_top + 4.0}] \
+    [expr {$core_top - 10.0}] $die
 
 # Pass-through bits leave the south edge at the x where they enter the
 # north edge, so stacked instances abut. Four of every seven go on M5 and
@@ -248,13 +313,6 @@ foreach name_in $pass_in name_out $pass_out {
       -pin_size [pin_size $layer south] -force_to_die_boundary
   incr index
 }
-
-# Clocks together at the middle of the north edge, with the core reset and
-# the scan ports to their west.
-set middle [expr {$die_width / 2}]
-place_edge_pins {clk axi_clk} north {M7 M5} $middle [expr {$middle + 1.0}] $die
-place_edge_pins [concat rst_n scan_en [ports_like $block scan_in*] [ports_like $block scan_out*]] \
-    north {M5 M7} [expr {$middle - 14.0}] [expr {$middle - 4.0}] $die
 
 # CHECKS AND DATABASE
 set unplaced [lmap bterm [$block getBTerms] {

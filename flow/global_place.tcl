@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/regions.tcl
 
 set out $flow_dir/place
 file mkdir $out
@@ -17,6 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 # case analysis, so the shift enable is buffered by hand.
 buffer_ports -inputs -outputs
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port_buffer
+puts "Joined [join_port_buffers $block 3.0] port buffers to the fences beside their pins"
 
 # GLOBAL PLACEMENT
 # Placement is driven by routability alone. Timing-driven mode reruns the

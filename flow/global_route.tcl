@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/regions.tcl
 
 set out $flow_dir/groute
 set reports $out/reports
@@ -31,10 +32,13 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -setup_margin 20 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use_cells
-detailed_placement
+puts "Joined [join_fences [ord::get_db_block]] repair cells to their fences"
+# Free cells that the resizer put inside a fence must leave it, which can
+# take them further than the default search.
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/congestion.repair.rpt
 estimate_parasitics -global_routing
 timing_summary $reports/timing.repair.rpt

@@ -37,4 +37,33 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -h
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# SIGNAL BLOCKAGE OVER THE MACROS
+# Over a macro only M5 to M7 are free of its obstruction, and there no
+# buffer can be placed. Blocking them keeps every signal wire north of the
+# row or in a channel, where repair sees it and can buffer it. The
+# blockage follows the grid, which would otherwise leave out its straps
+# over the macros.
+# Macros stacked in one column share one box, so that the gap between P1
+# and P0 is closed as well.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [$box xMin]
+  if {[dict exists $columns $key]} {
+    lassign [dict get $columns $key] left bottom right top
+    dict set columns $key [list $left [expr {min($bottom, [$box yMin])}] $right [expr {max($top, [$box yMax])}]]
+  } else {
+    dict set columns $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {key box} $columns {
+  foreach layer {M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+  }
+}
+
 write_db $out/$design.odb

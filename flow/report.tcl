@@ -76,30 +76,13 @@ puts $report [format "utilization, cells, taps and macros %.2f%%" \
 close $report
 
 # REGION DENSITIES
-# The regions follow the macros and the pass band as placed, so the report
-# needs no coordinates of its own.
-set macros [lsort -integer -index 0 [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
-set row_west [lindex $macros 0 0]
-set row_east [tcl::mathfunc::max {*}[lmap box $macros {lindex $box 2}]]
-set row_top [tcl::mathfunc::max {*}[lmap box $macros {lindex $box 3}]]
-set band [[lindex [[$block findRegion pass_stage] getBoundaries] 0] xMin]
-set channels {}
-foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
-  if {[lindex $right 0] - [lindex $left 2] > $dbu} {
-    lappend channels [list [lindex $left 2] [$core yMin] [lindex $right 0] $row_top]
-  }
+# Each fence as the floorplan drew it, and the core outside every fence and
+# macro, where the gates that serve two regions are placed.
+set regions {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  lappend regions [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set regions [list \
-    "L2 strip" [list [$core xMin] [$core yMin] $row_west [$core yMax]] \
-    "channel C0" [lindex $channels 0] \
-    "channel C1" [lindex $channels 1] \
-    "datapath" [list $row_west $row_top $row_east [$core yMax]] \
-    "fit column" [list $row_east [$core yMin] $band [$core yMax]] \
-    "pass band" [list $band [$core yMin] [$core xMax] [$core yMax]]]
 
 proc overlap {box x1 y1 x2 y2} {
   lassign $box bx1 by1 bx2 by2
@@ -110,6 +93,9 @@ proc overlap {box x1 y1 x2 y2} {
 
 set report [open $reports/regions.$stage.rpt w]
 puts $report [format "%-12s %10s %10s %10s %8s" region "rows um2" "cells um2" "taps um2" density]
+set fenced_rows 0.0
+set fenced_used 0.0
+set fenced_taps 0.0
 dict for {name box} $regions {
   set rows 0.0
   foreach row [$block getRows] {
@@ -132,7 +118,32 @@ dict for {name box} $regions {
   set scale [expr {double($dbu) * $dbu}]
   puts $report [format "%-12s %10.1f %10.1f %10.1f %7.1f%%" $name [expr {$rows / $scale}] \
       [expr {$used / $scale}] [expr {$taps / $scale}] [expr {100.0 * $used / max($rows - $taps, 1)}]]
+  set fenced_rows [expr {$fenced_rows + $rows}]
+  set fenced_used [expr {$fenced_used + $used}]
+  set fenced_taps [expr {$fenced_taps + $taps}]
 }
+set all_rows 0.0
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  set all_rows [expr {$all_rows + double([$rbox dx]) * [$rbox dy]}]
+}
+set all_used 0.0
+set all_taps 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match TAPCELL* [$master getName]]} {
+    set all_taps [expr {$all_taps + $area}]
+  } else {
+    set all_used [expr {$all_used + $area}]
+  }
+}
+set rows [expr {$all_rows - $fenced_rows}]
+set used [expr {$all_used - $fenced_used}]
+set taps [expr {$all_taps - $fenced_taps}]
+puts $report [format "%-12s %10.1f %10.1f %10.1f %7.1f%%" outside [expr {$rows / $scale}] \
+    [expr {$used / $scale}] [expr {$taps / $scale}] [expr {100.0 * $used / max($rows - $taps, 1)}]]
 close $report
 
 # TIMING AT SS

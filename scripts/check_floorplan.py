@@ -8,8 +8,7 @@ UTILIZATION_TOLERANCE = 0.005
 STORE_GAP = 1.08
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
-L2_STRIP = 15.0
-CHANNEL = 14.0
+CHANNEL = 20.0
 PASS_BAND = 35.0
 HALO = 1.0
 TOLERANCE = 0.1
@@ -94,10 +93,10 @@ def check_macros(block, core):
         check(abs(box[1] - south) <= TOLERANCE, f"macro {inst.getName()} is not on the south edge")
     check(abs(boxes[5][1] - boxes[4][3] - STORE_GAP) <= TOLERANCE and abs(boxes[5][0] - boxes[4][0]) <= TOLERANCE,
           "plane store macros are not stacked with their gap")
-    check(abs(boxes[0][0] - core[0] - L2_STRIP) <= TOLERANCE, "L2 strip is not 15 um wide")
-    check(abs(boxes[1][0] - boxes[0][2] - CHANNEL) <= TOLERANCE, "channel C0 is not 14 um wide")
+    check(abs(boxes[0][0] - core[0]) <= TOLERANCE, "S0 is not against the west core edge")
+    check(abs(boxes[1][0] - boxes[0][2] - CHANNEL) <= TOLERANCE, f"channel C0 is not {CHANNEL:.0f} um wide")
     check(abs(boxes[2][0] - boxes[1][2]) <= TOLERANCE, "S1 and S2 do not abut")
-    check(abs(boxes[3][0] - boxes[2][2] - CHANNEL) <= TOLERANCE, "channel C1 is not 14 um wide")
+    check(abs(boxes[3][0] - boxes[2][2] - CHANNEL) <= TOLERANCE, f"channel C1 is not {CHANNEL:.0f} um wide")
     check(abs(boxes[4][0] - boxes[3][2]) <= TOLERANCE, "S3 and the plane store do not abut")
 
     # Rows keep the halo clear around every macro.
@@ -110,14 +109,22 @@ def check_macros(block, core):
                 failures.append(f"row {row.getName()} enters the halo of {inst.getName()}")
                 break
 
-    # Each channel mouth carries a soft blockage.
-    blockages = [box_microns(block, blockage.getBBox()) for blockage in block.getBlockages()
-                 if blockage.isSoft()]
-    top = boxes[0][3]
+    # Signals are blocked on M5 to M7 over every macro, and the channels
+    # stay open.
+    obstructions = {}
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        obstructions.setdefault(box.getTechLayer().getName(), []).append(box_microns(block, box))
+    for box, inst in zip(boxes, placed):
+        for layer in ("M5", "M6", "M7"):
+            covered = any(b[0] <= box[0] + TOLERANCE and b[2] >= box[2] - TOLERANCE
+                          and b[1] <= box[1] + TOLERANCE and b[3] >= box[3] - TOLERANCE
+                          for b in obstructions.get(layer, []))
+            check(covered, f"macro {inst.getName()} has no signal blockage on {layer}")
     for name, left, right in (("C0", boxes[0][2], boxes[1][0]), ("C1", boxes[2][2], boxes[3][0])):
-        covered = any(b[0] <= left + TOLERANCE and b[2] >= right - TOLERANCE and b[1] < top < b[3]
-                      for b in blockages)
-        check(covered, f"channel {name} mouth has no soft blockage")
+        blocked = [b for layer in obstructions.values() for b in layer
+                   if min(b[2], right) - max(b[0], left) > TOLERANCE]
+        check(not blocked, f"channel {name} is blocked at {blocked[:1]}")
     return boxes
 
 
@@ -154,6 +161,36 @@ def check_pass_band(block, core, instances_file):
     check(members >= 536, f"pass_stage has {members} cells, fewer than its 536 flops")
 
 
+# FENCES
+FENCES = ("channel0", "channel1", "northwest", "northeast", "southeast", "pass_stage")
+
+
+def check_fences(block, boxes):
+    for name in FENCES:
+        region = block.findRegion(name)
+        if not check(region is not None, f"no {name} fence"):
+            continue
+        check(region.getRegionType() == "EXCLUSIVE", f"fence {name} is not exclusive")
+        fence = box_microns(block, region.getBoundaries()[0])
+        groups = region.getGroups()
+        if not check(len(groups) == 1 and len(groups[0].getInsts()) > 0, f"fence {name} has no members"):
+            continue
+        outside = 0
+        for inst in groups[0].getInsts():
+            if not inst.isPlaced():
+                continue
+            box = box_microns(block, inst.getBBox())
+            if not (fence[0] - TOLERANCE <= box[0] and box[2] <= fence[2] + TOLERANCE
+                    and fence[1] - TOLERANCE <= box[1] and box[3] <= fence[3] + TOLERANCE):
+                outside += 1
+        check(outside == 0, f"{outside} members of fence {name} are placed outside it")
+        if boxes and name.startswith("channel"):
+            index = int(name[-1])
+            left, right = boxes[2 * index][2], boxes[2 * index + 1][0]
+            check(left - TOLERANCE <= fence[0] and fence[2] <= right + TOLERANCE,
+                  f"fence {name} is not inside its channel")
+
+
 # PINS
 def pin_shape(block, bterm):
     for bpin in bterm.getBPins():
@@ -182,7 +219,7 @@ PIN_RULES = [
     (r"axi_resetn$", "east", {"M4", "M6"}),
     (r"pass_in_", "north", {"M5", "M7"}),
     (r"pass_out_", "south", {"M5", "M7"}),
-    (r"(clk|axi_clk)$", "north", {"M5", "M7"}),
+    (r"(clk|axi_clk|rst_n|scan_en|scan_in|scan_out)", "east", {"M4", "M6"}),
     (r"", None, {"M4", "M5", "M6", "M7"}),
 ]
 
@@ -216,14 +253,36 @@ def check_pins(block, core):
             check(box[0] >= band_west - TOLERANCE and box[2] <= core[2] + TOLERANCE,
                   f"{name} lies outside the east band")
 
-    clocks = [shapes[name][1] for name in ("clk", "axi_clk") if name in shapes]
-    if check(len(clocks) == 2, "clock pins missing"):
-        centres = [(box[0] + box[2]) / 2 for box in clocks]
-        middle = (die[0] + die[2]) / 2
-        check(all(abs(centre - middle) <= 0.1 * (die[2] - die[0]) for centre in centres),
-              "clock pins are not near the middle of the north edge")
-        check(abs(centres[0] - centres[1]) <= 5.0, "clock pins are not together")
-        check(all(centre < band_west for centre in centres), "clock pins lie in the pass band")
+    # Only the pass bits use the north and south edges, where stacked
+    # instances abut.
+    for name, (layer, box) in shapes.items():
+        if edge_of(block, box) in ("north", "south"):
+            check(name.startswith("pass_"), f"port {name} is on the {edge_of(block, box)} edge")
+
+    # West edge from the macro row up: read return, request, write.
+    macro_top = max(box_microns(block, inst.getBBox())[3] for inst in block.getInsts()
+                    if inst.getMaster().isBlock())
+    spans = {}
+    for group, prefix in (("read", r"l2_rd_"), ("request", r"l2_req_"), ("write", r"l2_wr_")):
+        ys = [(box[1] + box[3]) / 2 for name, (layer, box) in shapes.items() if re.match(prefix, name)]
+        if check(ys, f"no L2 {group} pins"):
+            spans[group] = (min(ys), max(ys))
+    if len(spans) == 3:
+        check(spans["read"][0] >= macro_top, "L2 pins start below the top of the macro row")
+        check(spans["read"][1] < spans["request"][0] and spans["request"][1] < spans["write"][0],
+              "L2 pins are not read, request, write from south to north")
+
+    # East edge from south to north: barrier, clock and control, AXI4-Lite.
+    def east_span(pattern):
+        ys = [(box[1] + box[3]) / 2 for name, (layer, box) in shapes.items() if re.match(pattern, name)]
+        return (min(ys), max(ys)) if ys else None
+
+    barrier = east_span(r"barrier_")
+    control = east_span(r"(clk|axi_clk|rst_n|axi_resetn|scan_)")
+    axi = east_span(r"s_axi_")
+    if check(barrier and control and axi, "east pin groups missing"):
+        check(barrier[1] < control[0] and control[1] < axi[0],
+              "clock, reset and scan pins are not between the barrier and AXI4-Lite pins")
 
 
 # SCAN CHAINS
@@ -332,7 +391,8 @@ def main():
     floorplan = load(floorplan_db)
     placed = load(placed_db)
     core = check_outline(floorplan)
-    check_macros(placed, core)
+    boxes = check_macros(placed, core)
+    check_fences(placed, boxes)
     check_pass_band(placed, core, instances_file)
     check_pins(placed, core)
     check_chains(placed)
