@@ -14,11 +14,14 @@ set_thread_count $threads
 source flow/timing_summary.tcl
 
 # GLOBAL ROUTE
-# The same 0.25 adjustment as global placement, so the router sees the
-# capacity that the placer planned for.
+# Nets between the channels and the sequencer must run north around the
+# macro row, and the router's Steiner trees first put them over it. At the
+# placer's 0.25 adjustment the overflow over the macros stalled near 15,700
+# after 15 iterations, because the detours found no room north of the row.
+# At 0.10 it fell to about 1,000 in the same iterations.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_iterations 50 -verbose \
+set_global_routing_layer_adjustment $signal_layers 0.10
+global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose \
     -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 timing_summary $reports/timing.groute.rpt

@@ -28,12 +28,13 @@ proc region_of_name {name} {
   return ""
 }
 
-# Gates take the region of their loads when every load is in one region.
-# Macros are listed too, so that their drivers find a region, and are left
-# out of the fences by the caller.
-# The netlist is walked backwards from the registers, so a gate is decided
-# once all of its loads are. Gates that serve two regions, and the gates
-# that feed them, stay free.
+# Gates take the region that holds most of their loads. Macros are listed
+# too, so that their drivers find a region, and are left out of the fences
+# by the caller. The netlist is walked backwards from the registers, so a
+# gate is decided once all of its loads are. Only gates whose loads are all
+# ports or free cells stay free. Free gates that served two regions
+# were packed into the narrow strips between fences on the first attempt,
+# which overflowed global routing there.
 proc assign_regions {block} {
   set region [dict create]
   set waiting {}
@@ -80,10 +81,24 @@ proc assign_regions {block} {
         lappend still $inst
         continue
       }
-      set regions [lsort -unique $regions]
       dict set decided $inst 1
-      if {[llength $regions] == 1 && [lindex $regions 0] ne ""} {
-        dict set region $inst [lindex $regions 0]
+      set counts [dict create]
+      foreach name $regions {
+        if {$name ne ""} {
+          dict incr counts $name
+        }
+      }
+      # A channel takes only gates that serve it alone, because every other
+      # gate adds a net to its mouth.
+      set best ""
+      dict for {name count} $counts {
+        if {[string match channel* $name] && ([dict size $counts] > 1 || "" in $regions)} continue
+        if {$best eq "" || $count > [dict get $counts $best]} {
+          set best $name
+        }
+      }
+      if {$best ne ""} {
+        dict set region $inst $best
       }
     }
     if {[llength $still] == [llength $waiting]} {
