@@ -421,8 +421,9 @@ Size of the frozen netlist
 
 Synthesis of the frozen RTL gives 86,825 cells and 19,014 um2, with 18,738
 flops. Registers keep their module path, and the floorplan stage gives each
-gate the region of its loads when they all lie in one region, so the cells of
-each region below come from the synthesized netlist after the scan swap.
+gate the region that holds most of its loads (a channel only the gates that
+serve it alone), so the cells of each region below come from the synthesized
+netlist after the scan swap.
 
 .. list-table::
    :header-rows: 1
@@ -441,24 +442,25 @@ each region below come from the synthesized netlist after the scan swap.
      - 262.5
    * - north-west
      - ``l2_port``, ``swizzle_converter``, ``expand_converter``, beat pairing
-     - 18,621
-     - 3,322.5
+     - 22,180
+     - 3,585.4
    * - north-east
      - ``pixel_regfile``, two ``plane_lane``, ``gradient_fit``
-     - 35,662
-     - 5,229.4
+     - 35,746
+     - 5,235.8
    * - south-east
      - ``tile_sequencer``, ``pack_converter``, ``plane_store`` wrappers
-     - 22,141
-     - 3,595.5
+     - 22,531
+     - 3,625.8
    * - pass band
      - ``pass_stage``
      - 563
      - 197.7
    * - none
-     - ``axi_registers``, reset stages, gates that serve two regions
-     - 7,019
-     - 630.6
+     - ``axi_registers``, reset stages, gates that drive only ports or free
+       cells
+     - 2,986
+     - 330.9
 
 Cell budget
 ~~~~~~~~~~~
@@ -534,24 +536,27 @@ its leaf buffers, SRAM clock taps and repair buffers.
      - 17.6%
    * - north-west
      - x 0 to 90, y 86.1 to 168.75
-     - 44.8%
+     - 48.3%
    * - north-east
      - x 94 to 218, y 86.1 to 168.75
-     - 51.1%
+     - 51.2%
    * - south-east
      - x 128 to 218, y 0 to 82
-     - 48.8%
+     - 49.2%
    * - pass band
      - x 218 to 253, y 76.9 to 91.9
      - 37.9%
 
 A fence's size follows from its synthesized area, the 10% that placement
 repair added on the first pass, and a local density of about 55%. The
-north-east needs 5,229 x 1.1 / 0.55 = 10,460 um2 and gets 10,260 um2 of rows
-(56% once placed). The north-west needs 6,640 um2 and gets 7,450 um2. The
-south-east needs 7,190 um2 and gets 7,380 um2. The strips between the fences
-(4 um wide) and the pass band outside its registers take the 630 um2 of gates
-that serve two regions. The channels are set by their mouths, not by area.
+north-east needs 5,236 x 1.1 / 0.55 = 10,470 um2 and gets 10,260 um2 of rows
+(56% once placed). The north-west needs 7,170 um2 and gets 7,450 um2. The
+south-east needs 7,250 um2 and gets 7,380 um2. The strips between the fences
+(4 um wide) and the pass band outside its registers take the 331 um2 of free
+gates. A first assignment left every gate that served two regions free
+(631 um2), and the placer packed them into the 4 um strip between the
+north-west and north-east fences, where global routing overflowed. The
+channels are set by their mouths, not by area.
 
 Channel width
 ~~~~~~~~~~~~~
