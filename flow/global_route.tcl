@@ -13,6 +13,26 @@ set_dont_use $dont_use_cells
 set_thread_count $threads
 source flow/timing_summary.tcl
 
+# FENCES RELEASED
+# Placement is done, and from here a cell moves only a few microns in
+# legalization. The resizer legalizes its own buffers during repair on
+# global-route parasitics with a fixed search distance, and a repair buffer
+# that it puts inside a fence, or over a macro beside a channel, cannot
+# leave within that distance while the fences are exclusive. Every fence
+# but the pass band is removed, so such a buffer settles in the channel or
+# the fence beside it.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if {[$region getName] eq "pass_stage"} continue
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # GLOBAL ROUTE
 # Nets between the channels and the sequencer must run north around the
 # macro row, and the router's Steiner trees first put them over it. At the
