@@ -121,3 +121,43 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not run
      - 100,151
      - First full pass to GDS and sign-off (last section)
+   * - second floorplan, placement
+     - 4d280ac
+     - detailed placement
+     - -10.9
+     - -77.7
+     - not run
+     - not run
+     - not run
+     - 90,372
+     - Second floorplan
+   * - second floorplan, clock tree
+     - 4d280ac
+     - clock tree, setup and hold repair
+     - -3.9
+     - -22.9
+     - SS +20.9, FF +6.2
+     - not run
+     - not run
+     - 94,433
+     - Second floorplan
+   * - second floorplan, global route A
+     - 4d280ac
+     - global route, 0.25 adjustment
+     - not timed
+     - not timed
+     - not run
+     - 37,915 (GRT-0116)
+     - not run
+     - 94,433
+     - Second floorplan
+   * - second floorplan, global route E
+     - d188c16
+     - global route, 0.10 adjustment, gates in the region of most loads
+     - -346.4 before repair
+     - -67,795 before repair
+     - SS -56.4, FF -61.6 before repair
+     - 0
+     - not run
+     - 94,498
+     - Second floorplan
