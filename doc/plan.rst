@@ -521,9 +521,13 @@ Regions
 ~~~~~~~
 
 Each region is an exclusive fence. Its members are the registers of its
-units and every gate whose loads all lie in it. Cells that the flow adds
+units and every gate that drives mostly into it. Cells that the flow adds
 join the fence of their loads before each legalization, so a channel keeps
-its leaf buffers, SRAM clock taps and repair buffers.
+its leaf buffers, SRAM clock taps and repair buffers. The fences hold
+through placement and the clock tree. The global-route stage removes all
+but the pass band, because the resizer legalizes its own buffers there with
+a fixed search distance, which a buffer inside an exclusive fence cannot
+always meet. By then a cell moves only a few microns.
 
 .. list-table::
    :header-rows: 1

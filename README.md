@@ -17,29 +17,40 @@ the east. Fill and decap are left out.
 
 ## Status
 
-The block is **not signed off**. One full pass has gone from the frozen RTL
-to GDS and through `make signoff` in both modes at SS, TT and FF; the
-command's verdict was SIGNOFF FAIL. Every miss stands in signoff/pending with
-its figure.
+The block is **not signed off**. The first full pass (stage scripts of
+7bdab58) went from the frozen RTL to GDS and through `make signoff` and ended
+SIGNOFF FAIL: nets that crossed the macro row set 2,706 setup misses at SS.
+The floorplan was then rebuilt from the data flow, and a second pass with
+the new floorplan is recorded in runs (Second floorplan, and Second full
+pass). Every miss stands in signoff/pending with its figure.
 
-Closed: the specification (doc/), the review table, the reference model and
-its cases, the RTL, frozen at 5a46687, the self-checking testbench with 100%
-line and branch coverage, constraints for `func` and `shift`, the flow from
-synthesis through scan, floorplan, power grid, placement, clock tree, global
-and detailed routing, fill, extraction and GDS, the hand-off views, and the
-own scripts that `make signoff` runs beside the command (scan shift
-simulation, four-state reset check, target checks, view check).
+Closed:
 
-Open: setup and hold at every corner, slew and capacitance, the clock tree's
-slew and port skew, one routing marker, the `rtl` check, the scan chain end,
-and the cell count. Fixes for the `rtl` check (synthesis that keeps the
-RTL's registers), the routing marker (a gap between the plane-store macros)
-and the chain end are committed and were not yet taken through a full pass.
-Power and IR drop could not run in the full pass, because the workload was
-misnamed; after the fix they passed on the same layout in a run of their
-own. The timing misses come from nets that cross the macro
-row, and need the floorplan change in runs, First full pass to GDS and
-sign-off.
+- the specification (doc/), the review table with the rows of the floorplan
+  change, the reference model and its cases, the RTL, frozen at 5a46687, and
+  the self-checking testbench with 100% line and branch coverage, short runs
+  at LANES 4 and 8 and reset sweeps across the crossing
+- the second floorplan: the macro row from the west core edge with two 20 um
+  channels, L2 pins north of the row, clock, reset and scan pins on the east
+  edge, a signal blockage on M5 to M7 over every macro, and six exclusive
+  fences sized from each region's synthesized area; no signal net crosses a
+  macro at global route, which converged with no overflow
+- the clock tree built per region (leaves split at fence edges, tree cells
+  in the fence of their sinks, SRAM taps about 60 ps early), and scan chains
+  stitched again leaf by leaf after the tree, which cut the hold cells from
+  7,591 to about 2,400
+- the flow from synthesis to GDS, the ECO stage on the routed database, the
+  hand-off views with their read-back check, and the own scripts that `make
+  signoff` runs beside the command
+
+Open:
+
+- timing, slew and the clock checks of the second floorplan, which reach
+  sign-off only in the second full pass (see the table and signoff/pending);
+- the `rtl` check, the routing marker and the chain end, whose fixes are
+  committed and go through the second pass;
+- the cell count, 94,500 after the clock tree against the requirements'
+  estimate of about 50,000 and the plan's budget of 96,000.
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
@@ -48,36 +59,7 @@ holds that outline as fixed, and the sign-off configuration holds it as
 goals. Any later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-Figures below come from the first full pass, run with the stage scripts of
-commit 7bdab58 (runs, First full pass to GDS and sign-off), unless the row
-names another run.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| setup at SS, 5% OCV, extracted | 0 ps | -455.7 ps, 2,706 endpoints (func) | full pass (7bdab58) |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | full pass (7bdab58) |
-| hold at SS and FF | 0 ps | -38.0 ps and -73.7 ps (func and shift) | full pass (7bdab58) |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | full pass (7bdab58) |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | full pass (7bdab58) |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | full pass (7bdab58) |
-| expand throughput | 8 cycles a tile | 8.000 | full pass (7bdab58), bench `workload` |
-| texture throughput | 10 cycles a tile | 10.000 | full pass (7bdab58), bench `workload` |
-| re-fit iteration | 10 + 8/LANES = 14 | 13 | full pass (7bdab58), bench `refit` |
-| placed cells | about 50,000 | 106,495 (88,153 at synthesis) | full pass (7bdab58) |
-| SLVT share | at most 28% | 2.60% | full pass (7bdab58), `check-targets` |
-| starting utilization | 48% | 48.00% | full pass (7bdab58) |
-| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | full pass (7bdab58) |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | full pass (7bdab58), `check-targets` |
-| exceptions on register-file paths | none | none | full pass (7bdab58), `check-targets` |
-| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | full pass (7bdab58) |
-| routing | no marker | 1 marker (M4 spacing at the plane store) | full pass (7bdab58) |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | full pass (7bdab58) |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | power and IR run with the configuration of fe0ec97 on the full pass layout |
-| RTL line and branch coverage | 90% | 100% and 100% | full pass (7bdab58) |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | full pass (7bdab58) |
-| netlist against RTL (`rtl`) | proved | 12,543 registers differ | full pass (7bdab58) |
-| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | full pass (7bdab58), `scan-sim` |
-| no control output unknown after reset | none | none | full pass (7bdab58), `xcheck` |
+FIGURES_TABLE
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -90,8 +72,8 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | model/ | Python reference model, its unit tests and the case generator |
 | tests/cases/ | bench cases written by `model/gen_cases.py` |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | Tcl flow: setup, synthesis, scan, floorplan, power grid, placement, clock tree, routing, final stage, views, checks |
-| scripts/ | GDS writer, layout picture, floorplan check, scan shift simulation, reset check, target and view summaries |
+| flow/ | Tcl flow: setup, synthesis, scan, floorplan and fences, power grid, placement, clock tree, routing, ECO, final stage, views, checks |
+| scripts/ | GDS writer, layout picture, floorplan check, macro-crossing count, bench runs at other lane counts, scan shift simulation, reset check, target and view summaries |
 | signoff/ | sign-off configuration, the specification's limits, pending list |
 | doc/ | plan (the specification), interface, review table, integration notes |
 | runs/ | table of runs and a record of each |
@@ -112,9 +94,14 @@ The test command, which CI runs, is:
 
 It installs pytest and runs `make ci`: the model's unit tests, `signoff run
 --only lock,design,bench,coverage,mutants` (coverage must reach 90% of lines
-and branches), the flow through global placement with its checks (`make
-ci-place`), and `signoff run --early` on the placed database. It takes about
-15 minutes.
+and branches), `make lanes` and `make reset-sweep`, the flow through global
+placement with its checks (`make ci-place`), and `signoff run --early` on the
+placed database. It takes about 17 minutes.
+
+`make lanes` builds the testbench at LANES 4 and 8 and runs the sign-off runs
+and six more seeds at each, on the RTL alone, in two to three minutes at 4
+threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
+`reset_load_both` and `reset_random` on the RTL in about 80 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (about three
 and a half hours at 8 threads) and runs `signoff run
@@ -123,30 +110,40 @@ final netlist), `make xcheck` (no control output unknown after reset, in
 Icarus), `make check-targets` (SLVT share, utilization and outline, placed
 cells, pass stage, exceptions on register-file paths, routing layers, clock
 arrivals, skew, SRAM lead and clock-tree slew, one session per mode and
-corner) and `make views`. It fails unless the command says SIGNOFF PASS and
-every script passes. `make scan-sim-broken` shows that a cut scan input and
-a tied scan enable both fail the simulation.
+corner), `make views` (every view read back against the final database)
+and `make macro-crossings` on the final database. It fails unless the command
+says SIGNOFF PASS and every script passes. `make scan-sim-broken` shows that
+a cut scan input and a tied scan enable both fail the simulation, and `make
+check-views-broken` that a moved LEF pin and scaled Liberty arcs fail the
+view check. `make macro-crossings CROSSINGS_DB=...` counts the nets over the
+macros on any placed, globally routed or routed database.
 
 Stages: `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`,
-`groute`, `route`, `final`, `gds`, `views`, `final-picture`. Each stage
+`groute`, `route`, `eco`, `final`, `gds`, `views`, `final-picture`. Each stage
 depends on the content of its scripts, not their dates, so a new checkout
 over an old build folder redoes only what changed. `NUM_CORES` (default 8)
 pins the thread count, so runs repeat exactly. Results go to build/.
 
 ## Known weaknesses
 
-- The design is about twice the planned cell count (88,153 cells at
-  synthesis in the full pass, 106,495 placed with about 8,000 hold cells);
-  lanes, the sequencer and the L2 port exceed their estimates.
-- Nets between the staging channels, the swizzle converter, the L2 strip and
-  the fit column cross the macro row, where only M6 runs east-west. The
-  router detours them, and they set the worst setup paths and slews.
-- Most hold cells mend scan hops between registers on different clock
-  leaves; stitching leaf by leaf would remove them.
+- The design is about twice the requirements' estimate of 50,000 cells
+  (86,825 at synthesis at LANES 2, the minimum); lanes, the sequencer and the
+  L2 port exceed their estimates. The plan corrects the size to the frozen
+  netlist and a budget for added cells, and nothing is padded or cut.
+- Global routing over the macro row converges only at a 0.10 layer
+  adjustment. At the placer's 0.25 the router's Steiner trees put the trunks
+  of nets between the channels and the sequencer over the blocked macros,
+  and the overflow stalled (runs, Second floorplan).
+- Nets between the sequencer and the bank wrappers, and between the two
+  channels, must run north through the channel mouths and back down, about
+  50 um more than their half-perimeter.
+- The ECO stage re-runs the detailed router on the whole block, which takes
+  as much memory as the route stage (about 21 GB at 8 threads).
 - Three mutants survive (the plane store's enable, a plane-store write on
   every landing beat, the read-tracking FIFO's not-empty flag); for each we
   found that no test at the ports can tell it from the design.
-- The SRAM models are typical-only, so every SRAM timing figure is an
-  estimate.
-- The bench does not check data outputs while valid is low (strobes aside),
-  counter wrap, or LANES other than 2.
+- The SRAM models are typical-only, so every SRAM timing figure and the
+  Liberty views are estimates.
+- The bench does not check counter wrap, which needs 2^32 completions, or
+  data outputs while valid is low, which the interface leaves free (strobes
+  aside).
