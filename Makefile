@@ -170,7 +170,7 @@ GDS_FILES := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
 
-.PHONY: route final gds
+.PHONY: route eco final gds
 
 route: $(ROUTE_DB)
 
@@ -178,9 +178,22 @@ $(ROUTE_DB): $(GROUTE_DB) $(call stamp,flow/route.tcl $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 	@grep -c "^violation" $(FLOW_DIR)/route/reports/drc.rpt || true
 
+# ECO
+ECO_DB := $(FLOW_DIR)/eco/$(TOP).odb
+
+.PHONY: eco
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) $(call stamp,flow/eco.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	@sed -n '1,6p' $(FLOW_DIR)/eco/reports/eco_changes.rpt
+	@grep -c "^violation" $(FLOW_DIR)/eco/reports/drc.rpt || true
+	@cat $(FLOW_DIR)/eco/reports/timing.before.rpt $(FLOW_DIR)/eco/reports/timing.after.rpt
+
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(ROUTE_DB) $(call stamp,flow/final.tcl flow/timing_summary.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(FINAL_DB): $(ECO_DB) $(call stamp,flow/final.tcl flow/timing_summary.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/final.tcl,final)
 	@cat $(FLOW_DIR)/final/reports/route_drc.rpt $(FLOW_DIR)/final/reports/timing.final.rpt
 

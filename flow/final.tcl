@@ -3,7 +3,7 @@ source flow/setup.tcl
 set out $flow_dir/final
 set reports $out/reports
 file mkdir $reports
-read_db $flow_dir/route/$design.odb
+read_db $flow_dir/eco/$design.odb
 read_timing_views {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/depth_convert_func.sdc
@@ -15,7 +15,7 @@ global_connect
 check_placement -verbose
 set report [open $reports/route_drc.rpt w]
 set markers 0
-set file [open $flow_dir/route/reports/drc.rpt]
+set file [open $flow_dir/eco/reports/drc.rpt]
 while {[gets $file line] >= 0} {
   if {[string match violation* $line]} {
     incr markers

@@ -1,0 +1,300 @@
+source flow/setup.tcl
+source flow/timing_summary.tcl
+source flow/regions.tcl
+
+set out $flow_dir/eco
+set reports $out/reports
+file mkdir $reports
+
+# STEPS
+# Each step runs in a session of its own. The extractor reorders every wire
+# it reads and drops the router's patches, so a session that extracts never
+# writes a database. The router gets the memory of the machine to itself.
+if {![info exists ::env(ECO_STEP)]} {
+  foreach step {before repair route after} {
+    exec env ECO_STEP=$step openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+  }
+  exit
+}
+set step $::env(ECO_STEP)
+
+proc read_timing {} {
+  read_timing_views {SS FF}
+  set ::clock_tree_built 1
+  read_sdc constraints/depth_convert_func.sdc
+}
+
+proc read_extraction {spef} {
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+}
+
+# The kit's rules hold one RC corner, which serves SS and FF.
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_extraction $spef
+}
+
+proc electrical_summary {stage} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/electrical.$stage.rpt
+  set report [open $::reports/timing.$stage.rpt a]
+  puts $report [format "slew violators %d, capacitance violators %d, fanout violators %d" \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  close $report
+}
+
+# TIMING OF THE ROUTED DATABASE
+if {$step eq "before"} {
+  read_db $flow_dir/route/$design.odb
+  read_timing
+  set_thread_count $threads
+  extract $out/$design.before.spef
+  timing_summary $reports/timing.before.rpt
+  electrical_summary before
+}
+
+# REPAIR
+if {$step eq "repair"} {
+  read_db $flow_dir/route/$design.odb
+  read_timing
+  read_extraction $out/$design.before.spef
+  read_parasitic_estimates
+  set_dont_use $dont_use_cells
+  set_thread_count $threads
+  set block [ord::get_db_block]
+
+  set fill_cells {}
+  foreach flavour {L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${master}_ASAP7_75t_$flavour
+    }
+  }
+
+  proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] getName] in $::fill_cells} continue
+      dict set cells [$inst getName] [cell_state $inst]
+    }
+    return $cells
+  }
+
+  proc signal_pins {} {
+    set nets [dict create]
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+      }
+      dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+  }
+
+  set cells_before [placed_cells]
+  set nets_before [signal_pins]
+  set fill_before [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+
+  # Nets that repair creates or changes keep no extracted parasitics until
+  # the extraction after routing, so repair sees them without wire load.
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
+
+  # The enable of scan is freed for hold, as at global route, so that the
+  # shift hops keep their buffers. The setup margin keeps hold buffers off
+  # paths that would then fail setup.
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 10
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $dont_use_cells
+  timing_summary $reports/timing.repair.rpt
+
+  # Cells that repair left alone are locked, so only new and resized cells
+  # move and the routing of the rest stays valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "Joined [join_fences $block] new cells to their fences"
+  detailed_placement -max_displacement {2000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Changed cells and nets
+  set cells_after [placed_cells]
+  set nets_after [signal_pins]
+  set added {}
+  set resized {}
+  set moved {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend added $name
+      continue
+    }
+    set old [dict get $cells_before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+      lappend resized $name
+    }
+    if {[lrange $old 1 end] ne [lrange $state 1 end]} {
+      lappend moved $name
+    }
+  }
+  set removed {}
+  foreach name [dict keys $cells_before] {
+    if {![dict exists $cells_after $name]} {
+      lappend removed $name
+    }
+  }
+
+  set reroute [dict create]
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set reroute $name 1
+    }
+  }
+  foreach name [concat $added $resized $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $nets_after [$net getName]]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+
+  # A pin next to a new or moved cell can lose every access point to the
+  # old wires around it, and the router then stops with DRT-1231 on a net
+  # that was never touched. The nets of the cells that abut a changed cell
+  # are routed again too.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.3 * $dbu)}]
+  set bin [expr {round(0.5 * $dbu)}]
+  set near [dict create]
+  foreach name [concat $added $resized $moved] {
+    set box [[$block findInst $name] getBBox]
+    for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+        dict set near $x,$y 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![dict exists $cells_after [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $near [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]]
+        && ![dict exists $near [expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [dict exists $nets_after [$net getName]]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+
+  foreach name [dict keys $reroute] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+  # Fill as at routing
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  set fill_after [expr {[llength [$block getInsts]] - [dict size $cells_after]}]
+  write_db $out/$design.repaired.odb
+
+  set report [open $reports/eco_changes.rpt w]
+  puts $report "added instances [llength $added]"
+  puts $report "removed instances [llength $removed]"
+  puts $report "resized instances [llength $resized]"
+  puts $report "moved instances [llength $moved]"
+  puts $report "nets rerouted [dict size $reroute]"
+  puts $report "fill cells removed $fill_before, placed $fill_after"
+  puts $report "\nADDED"
+  foreach name $added {
+    puts $report "$name [lindex [dict get $cells_after $name] 0]"
+  }
+  puts $report "\nREMOVED"
+  foreach name $removed {
+    puts $report "$name [lindex [dict get $cells_before $name] 0]"
+  }
+  puts $report "\nRESIZED"
+  foreach name $resized {
+    puts $report "$name [lindex [dict get $cells_before $name] 0] -> [lindex [dict get $cells_after $name] 0]"
+  }
+  puts $report "\nMOVED"
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $moved {
+    lassign [dict get $cells_before $name] master x0 y0
+    lassign [dict get $cells_after $name] master x1 y1
+    puts $report [format "%s %.3f um" $name [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
+  }
+  puts $report "\nREROUTED NETS"
+  foreach name [lsort [dict keys $reroute]] {
+    puts $report $name
+  }
+  close $report
+}
+
+# DETAILED ROUTE OF THE CHANGED NETS
+# Nets that keep their wires are not ripped up in the router's first passes,
+# but every worker still copies the routed nets of its tile, so this step
+# needs as much memory as the full route does.
+if {$step eq "route"} {
+  read_db $out/$design.repaired.odb
+  set_thread_count $threads
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # A pin that still has no access point stops the router with DRT-1231.
+  # Its net loses its wires and the route starts again, at most three
+  # times.
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1} message]} {
+      break
+    }
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set pin [get_pins $pin_name]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    puts "Route attempt $attempt stopped at $pin_name, routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $out/$design.odb
+}
+
+# TIMING AFTER THE ECO
+if {$step eq "after"} {
+  read_db $out/$design.odb
+  read_timing
+  set_thread_count $threads
+  extract $out/$design.after.spef
+  timing_summary $reports/timing.after.rpt
+  electrical_summary after
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.after.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.after.rpt
+}
