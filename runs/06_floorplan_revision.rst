@@ -35,14 +35,29 @@ where it fails:
      - 55 (62 after the tree)
    * - global route, crossing by guides
      - 1,586, routed 1.58 times their half-perimeter
-     - see below
+     - 0 (global route of d188c16, attempt E below)
+   * - nets with pins on both sides of a macro
+     - 1,607, routed 1.69 times their half-perimeter
+     - 553, routed 1.94 times their half-perimeter (detours through the
+       mouths)
 
 The nets that still cross by pins at placement run between the sequencer,
 which sits beside the plane store, and the bank wrappers in the channels, or
 between the two channels (scan hops and the write enables of both banks).
 All of their pins lie below the top of the row, so their routes must run
 north through a channel mouth and back down. The signal blockage leaves the
-router no other way, which the count at global route shows.
+router no other way, which the count at global route shows:
+
+::
+
+   signal nets crossing a macro: 0
+   clock nets crossing a macro: 0
+   flanking: 553 nets, 553 routed, half-perimeter 55698 um, routed 108014 um, ratio 1.94
+   PASS macro crossings: no signal net crosses a macro at groute
+
+That global route was repeated at 4 threads from the clock-tree database of
+the second full pass (runs, Second full pass), whose own stage did not
+write its database.
 
 Placement
 ---------

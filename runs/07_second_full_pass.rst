@@ -1,0 +1,71 @@
+Second full pass, stopped in repair after global routing
+=======================================================
+
+The second floorplan (runs, Second floorplan) was started as a full ``make
+signoff`` at 8 threads from a clean checkout of d188c16 in a build folder of
+its own. It reached global routing in 25 minutes. Its repair stage stopped
+with DPL-0036, and the pass was taken up again at 79841d9, whose stage
+scripts up to the clock tree are the same by content, so ``make`` redid only
+the global-route stage onward. That stage had not finished when the session
+ended, and nothing after it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to placement
+     - 9 min
+     - 86,825 cells at synthesis; fences at 17.6% (channels) to 51.2%
+       (north-east); 2,986 cells left free
+   * - clock tree
+     - 14 min
+     - SS setup -9.2 ps (5 endpoints), SS hold +12.7 ps, FF hold -3.4 ps
+       (10 endpoints), 2,410 hold cells, 94,498 cells, SLVT 2.4%
+   * - global route
+     - 5 min
+     - no overflow after 12 iterations, 1,352,670 um; before repair SS
+       setup -346.4 ps (1,230 endpoints), SS hold -56.4 ps, FF hold -61.6 ps
+   * - repair, first attempt (d188c16)
+     - 10 min
+     - DPL-0036 on 54 repair buffers
+   * - repair, second attempt (79841d9)
+     - more than 50 min
+     - not finished
+
+First attempt
+-------------
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 54 instances:
+   [INFO DPL-0035]  wire6025
+   [ERROR DPL-0036] Detailed placement failed.
+
+``repair_design`` on global-route parasitics legalizes the buffers it adds,
+with a fixed search of 500 sites and 100 rows. Its long-wire buffers
+(``wire*``) were placed on the Steiner points of their nets, some inside an
+exclusive fence they do not belong to and some over a macro beside a
+channel, which is itself fenced. Neither can reach a legal site within the
+search. Placement is finished by this stage, so the global-route stage now
+removes every fence except the pass band before repair (79841d9).
+
+Second attempt
+--------------
+
+The second attempt legalized cleanly, but ``repair_design`` legalizes the
+whole block (93,000 cells) after each group of repairs, and after 50 minutes
+it had done so seven times without reaching the end of its first pass.
+The first full pass repaired once and legalized once in this stage. The
+difference has not been traced. The next step is to run ``repair_design``
+and setup repair before ``global_route -start_incremental``, with one
+legalization of our own, and to route the changed nets incrementally after
+it.
+
+What was not run
+----------------
+
+Detailed routing, the ECO stage, extraction, GDS and ``make signoff`` of the
+second floorplan. Global route was repeated on its own at 4 threads from the
+pass's clock-tree database to count the nets over the macros (below).

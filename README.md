@@ -20,9 +20,13 @@ the east. Fill and decap are left out.
 The block is **not signed off**. The first full pass (stage scripts of
 7bdab58) went from the frozen RTL to GDS and through `make signoff` and ended
 SIGNOFF FAIL: nets that crossed the macro row set 2,706 setup misses at SS.
-The floorplan was then rebuilt from the data flow, and a second pass with
-the new floorplan is recorded in runs (Second floorplan, and Second full
-pass). Every miss stands in signoff/pending with its figure.
+The floorplan was then rebuilt from the data flow and judged at placement,
+the clock tree and global route (runs, Second floorplan). A second full pass
+with it was started from a clean checkout and stopped in the repair after
+global routing, which legalizes the whole block after every few repair
+buffers and had not finished after 50 minutes (runs, Second full pass). No
+sign-off run of the second floorplan exists yet. Every miss stands in
+signoff/pending with its figure.
 
 Closed:
 
@@ -45,10 +49,11 @@ Closed:
 
 Open:
 
-- timing, slew and the clock checks of the second floorplan, which reach
-  sign-off only in the second full pass (see the table and signoff/pending);
+- every sign-off check of the second floorplan after global route: repair
+  on global-route parasitics must finish first (see the table and
+  signoff/pending);
 - the `rtl` check, the routing marker and the chain end, whose fixes are
-  committed and go through the second pass;
+  committed and wait for a full pass;
 - the cell count, 94,500 after the clock tree against the requirements'
   estimate of about 50,000 and the plan's budget of 96,000.
 
@@ -59,7 +64,41 @@ holds that outline as fixed, and the sign-off configuration holds it as
 goals. Any later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-FIGURES_TABLE
+Figures come from two runs. The first full pass ran the stage scripts of
+7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
+sign-off). The second pass runs the second floorplan; it reached global
+route with repair in this checkout's commit history (d188c16 to 79841d9)
+and did not reach detailed routing, so its column holds figures of the
+stage named, on estimates (runs, Second floorplan, and Second full pass).
+
+| Target | Limit | First full pass (7bdab58) | Second floorplan |
+|---|---|---|---|
+| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints, extracted | -9.2 ps, 5 endpoints, clock tree (d188c16); -346.4 ps at global route before repair |
+| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | FF +170.5 ps, clock tree (d188c16) |
+| hold at SS and FF | 0 ps | -38.0 ps and -73.7 ps (func and shift) | +12.7 ps and -3.4 ps (10 endpoints), clock tree (d188c16) |
+| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | not measured before routing |
+| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | not measured before routing |
+| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | not measured before routing |
+| nets over a macro | none | 1,586 at global route, routed 1.58 times their half-perimeter | 0 overflow at global route with signals blocked over the macros (d188c16) |
+| hold cells | plan budget 2,000 | 7,591 | 2,410, clock tree (d188c16) |
+| expand throughput | 8 cycles a tile | 8.000, bench `workload` | RTL unchanged |
+| texture throughput | 10 cycles a tile | 10.000, bench `workload` | RTL unchanged |
+| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 11 at LANES 4, 10 at LANES 8 (`make lanes`) |
+| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 94,498 after the clock tree (86,825 at synthesis) |
+| SLVT share | at most 28% | 2.60% | 2.4% after the clock tree |
+| starting utilization | 48% | 48.00% | 48.06% at floorplan |
+| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same, fixed |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 563 cells in the pass fence |
+| exceptions on register-file paths | none | none | none (constraints unchanged) |
+| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | M2 to M7 at global route |
+| routing | no marker | 1 marker (M4 spacing at the plane store) | not routed |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | not routed |
+| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW, power and IR run of fe0ec97 on the first pass layout | not routed |
+| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% (CI run at 79841d9) |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7%, 90% (CI run at 79841d9) |
+| netlist against RTL (`rtl`) | proved | 12,543 registers differ | synthesis with -keepdc proves it alone; not run on a full pass |
+| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | not run before routing |
+| no control output unknown after reset | none | none | RTL unchanged |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
