@@ -161,3 +161,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not run
      - 94,498
      - Second floorplan
+   * - second full pass
+     - d188c16, then 79841d9
+     - repair after global route, not finished
+     - -346.4 before repair
+     - -67,795 before repair
+     - SS -56.4, FF -61.6 before repair
+     - 0
+     - not run
+     - 94,498
+     - Second full pass, stopped in repair after global routing

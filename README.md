@@ -13,7 +13,9 @@ return bus. The chip has 16 instances, one per L2 slice.
 The picture is the routed layout of the first full pass (runs, First full
 pass to GDS and sign-off): the macro row along the south edge with its two
 channels, the L2 pins on the west, the pass band and its register block on
-the east. Fill and decap are left out.
+the east. Fill and decap are left out. The second floorplan after placement,
+with the row moved to the west edge and the fences, is in
+runs/floorplan_after.png; it has not been routed yet.
 
 ## Status
 
