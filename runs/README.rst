@@ -171,3 +171,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not run
      - 94,498
      - Second full pass, stopped in repair after global routing
+   * - ECO stage on the first pass
+     - 80e72b5 (flow/eco.tcl)
+     - ECO repair and initial route of the changed nets
+     - -167.5 after repair, estimates
+     - -12,910 after repair, estimates
+     - SS +8.2, FF -0.6 after repair, estimates
+     - not run
+     - 49,307 after the initial route, optimization not finished
+     - 108,334
+     - ECO stage on the first pass's routed database
