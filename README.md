@@ -45,9 +45,9 @@ Closed:
   in the fence of their sinks, SRAM taps about 60 ps early), and scan chains
   stitched again leaf by leaf after the tree, which cut the hold cells from
   7,591 to about 2,400
-- the flow from synthesis to GDS, the ECO stage on the routed database, the
-  hand-off views with their read-back check, and the own scripts that `make
-  signoff` runs beside the command
+- the flow from synthesis to GDS, the hand-off views with their read-back
+  check (a moved pin and scaled arcs are seen to fail it), and the own
+  scripts that `make signoff` runs beside the command
 
 Open:
 
@@ -56,6 +56,9 @@ Open:
   signoff/pending);
 - the `rtl` check, the routing marker and the chain end, whose fixes are
   committed and wait for a full pass;
+- the ECO stage (`make eco`, run by `make signoff`): on the first pass's
+  routed database it repaired and got through the initial route of the
+  changed nets, but it has not yet been seen to finish (runs, ECO stage);
 - the cell count, 94,500 after the clock tree against the requirements'
   estimate of about 50,000 and the plan's budget of 96,000.
 
