@@ -57,11 +57,15 @@ Second attempt
 The second attempt legalized cleanly, but ``repair_design`` legalizes the
 whole block (93,000 cells) after each group of repairs, and after 50 minutes
 it had done so seven times without reaching the end of its first pass.
-The first full pass repaired once and legalized once in this stage. The
-difference has not been traced. The next step is to run ``repair_design``
-and setup repair before ``global_route -start_incremental``, with one
-legalization of our own, and to route the changed nets incrementally after
-it.
+The first full pass repaired once and legalized once in this stage. A
+trial at 4 threads from the same clock-tree database ran ``repair_design``
+on global-route parasitics without incremental routing, and it legalized the
+whole block three times in its first 15 minutes as well, so incremental
+routing is not the cause. The difference from the first pass has not been
+traced further. The next step is to repair slew, capacitance and long wires
+on placement parasitics at the end of the clock-tree stage, which
+legalizes once, and to leave setup and hold repair to the global-route
+parasitics.
 
 What was not run
 ----------------
