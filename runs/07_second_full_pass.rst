@@ -31,7 +31,7 @@ ended, and nothing after it ran.
      - 10 min
      - DPL-0036 on 54 repair buffers
    * - repair, second attempt (79841d9)
-     - more than 50 min
+     - more than 110 min
      - not finished
 
 First attempt
@@ -55,8 +55,9 @@ Second attempt
 --------------
 
 The second attempt legalized cleanly, but ``repair_design`` legalizes the
-whole block (93,000 cells) after each group of repairs, and after 50 minutes
-it had done so seven times without reaching the end of its first pass.
+whole block (93,000 cells) after each group of repairs, adding 2 to 350
+cells each time, and after 110 minutes it had done so fourteen times
+without reaching the end of its first pass.
 The first full pass repaired once and legalized once in this stage. A
 trial at 4 threads from the same clock-tree database ran ``repair_design``
 on global-route parasitics without incremental routing, and it legalized the

@@ -50,7 +50,15 @@ Second route attempt
 --------------------
 
 With the abutting cells, 33,884 nets were rerouted. The initial route
-finished without DRT-1231 (49,307 markers after the initial route, which the
-optimization iterations work down), at 18 GB and 2 threads. The optimization
-iterations were still running when the session ended, so the stage has not
-yet been seen to end with a marker count or timing after the ECO.
+finished without DRT-1231, at 18 GB and 2 threads, and the optimization
+iterations work the markers down:
+
+::
+
+   Completing 100% with 49307 violations.
+   [INFO DRT-0199]   Number of violations = 3991.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+
+The second optimization iteration was still running when the session
+ended, so the stage has not yet been seen to end with a marker count or
+timing after the ECO.

@@ -178,6 +178,6 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - -12,910 after repair, estimates
      - SS +8.2, FF -0.6 after repair, estimates
      - not run
-     - 49,307 after the initial route, optimization not finished
+     - 3,991 after the first optimization iteration, not finished
      - 108,334
      - ECO stage on the first pass's routed database

@@ -26,7 +26,7 @@ The floorplan was then rebuilt from the data flow and judged at placement,
 the clock tree and global route (runs, Second floorplan). A second full pass
 with it was started from a clean checkout and stopped in the repair after
 global routing, which legalizes the whole block after every few repair
-buffers and had not finished after 50 minutes (runs, Second full pass). No
+buffers and had not finished after 110 minutes (runs, Second full pass). No
 sign-off run of the second floorplan exists yet. Every miss stands in
 signoff/pending with its figure.
 
@@ -57,8 +57,9 @@ Open:
 - the `rtl` check, the routing marker and the chain end, whose fixes are
   committed and wait for a full pass;
 - the ECO stage (`make eco`, run by `make signoff`): on the first pass's
-  routed database it repaired and got through the initial route of the
-  changed nets, but it has not yet been seen to finish (runs, ECO stage);
+  routed database it repaired and routed the changed nets down to 3,991
+  markers after the first optimization iteration, but it has not yet been
+  seen to finish (runs, ECO stage);
 - the cell count, 94,500 after the clock tree against the requirements'
   estimate of about 50,000 and the plan's budget of 96,000.
 
