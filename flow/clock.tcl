@@ -80,7 +80,6 @@ set ::clock_tree_built 1
 read_sdc constraints/depth_convert_func.sdc
 estimate_parasitics -placement
 puts "Chains of [restitch_by_leaf $block] flops"
-report_scan_hops $block
 estimate_parasitics -placement
 
 # CROSSING BALANCE

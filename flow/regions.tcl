@@ -271,14 +271,8 @@ proc join_fences {block} {
 # a macro or a fence edge. A copy goes to the middle of its sinks and joins
 # their group.
 proc sink_region {inst} {
-  set group [$inst getGroup]
-  if {$group ne "NULL"} {
-    return [$group getName]
-  }
-  if {[[$inst getMaster] isBlock]} {
-    return [region_of_name [$inst getName]]
-  }
-  return free
+  set name [load_group $inst]
+  return [expr {$name eq "" ? "free" : $name}]
 }
 
 proc split_leaves {block} {
