@@ -90,13 +90,13 @@ stage named, on estimates (runs, Second floorplan, and Second full pass).
 | expand throughput | 8 cycles a tile | 8.000, bench `workload` | RTL unchanged |
 | texture throughput | 10 cycles a tile | 10.000, bench `workload` | RTL unchanged |
 | re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 11 at LANES 4, 10 at LANES 8 (`make lanes`) |
-| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 94,498 after the clock tree (86,825 at synthesis) |
-| SLVT share | at most 28% | 2.60% | 2.4% after the clock tree |
-| starting utilization | 48% | 48.00% | 48.06% at floorplan |
+| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 94,498 after the clock tree (86,825 at synthesis) (d188c16) |
+| SLVT share | at most 28% | 2.60% | 2.4% after the clock tree (d188c16) |
+| starting utilization | 48% | 48.00% | 48.06% at floorplan (d188c16) |
 | outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same, fixed |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 563 cells in the pass fence |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 563 cells in the pass fence at floorplan (d188c16) |
 | exceptions on register-file paths | none | none | none (constraints unchanged) |
-| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | M2 to M7 at global route |
+| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | M2 to M7 at global route (d188c16) |
 | routing | no marker | 1 marker (M4 spacing at the plane store) | not routed |
 | DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | not routed |
 | static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW, power and IR run of fe0ec97 on the first pass layout | not routed |
