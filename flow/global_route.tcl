@@ -33,6 +33,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# SLEW AND CAPACITANCE ON PLACEMENT ESTIMATES
+# repair_design on global-route parasitics reroutes the dirty nets through
+# the whole global router after every repeater it makes, and on this block
+# that took more than 110 minutes without finishing its first pass. Slew,
+# capacitance and long wires are repaired here on placement estimates, and
+# legalized once; timing is repaired on the routed estimates below. The ECO
+# stage repairs slew and capacitance again on extracted parasitics.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {2000 400}
+
 # GLOBAL ROUTE
 # Nets between the channels and the sequencer must run north around the
 # macro row, and the router's Steiner trees first put them over it. At the
@@ -45,13 +56,13 @@ global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
     -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 timing_summary $reports/timing.groute.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.before_repair.rpt
 
 # REPAIR ON ROUTED ESTIMATES
-# Routed wires replace the placement estimates, so slew, setup and hold are
-# repaired once more. The enable of scan is freed for hold, as in the tree
-# stage, so that the shift hops keep their buffers.
-global_route -start_incremental
-repair_design
+# Setup and hold are repaired on the global-route parasitics, outside
+# incremental routing, and the new cells are legalized and routed once
+# afterwards. The enable of scan is freed for hold, as in the tree stage,
+# so that the shift hops keep their buffers.
 repair_timing -setup -repair_tns 100 -max_passes 5
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports scan_en]
@@ -59,6 +70,7 @@ repair_timing -hold -hold_margin 8 -setup_margin 20 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use_cells
 puts "Joined [join_fences [ord::get_db_block]] repair cells to their fences"
+global_route -start_incremental
 # Free cells that the resizer put inside a fence must leave it, which can
 # take them further than the default search.
 detailed_placement -max_displacement {2000 400}
