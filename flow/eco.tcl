@@ -112,7 +112,7 @@ if {$step eq "repair"} {
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
 
-  # The enable of scan is freed for hold, as at global route, so that the
+  # The enable of scan is freed for hold, as in the tree stage, so that the
   # shift hops keep their buffers. The setup margin keeps hold buffers off
   # paths that would then fail setup.
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

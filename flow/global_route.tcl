@@ -58,17 +58,21 @@ estimate_parasitics -global_routing
 timing_summary $reports/timing.groute.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.before_repair.rpt
 
-# REPAIR ON ROUTED ESTIMATES
-# Setup and hold are repaired on the global-route parasitics, outside
-# incremental routing, and the new cells are legalized and routed once
-# afterwards. The enable of scan is freed for hold, as in the tree stage,
-# so that the shift hops keep their buffers.
+# SETUP REPAIR ON ROUTED ESTIMATES
+# Setup is repaired on the global-route parasitics, outside incremental
+# routing; the resizer reroutes the nets of each move as it goes. Its new
+# cells are legalized and routed once at the end.
 repair_timing -setup -repair_tns 100 -max_passes 5
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8 -setup_margin 20 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $dont_use_cells
+
+# HOLD
+# Hold is not repaired here. On global-route parasitics each hold buffer
+# reroutes the dirty nets and those near congestion over the whole grid,
+# and the repair had not printed its second row after 45 minutes. With the
+# routed parasitics read back as fixed ones and the resizer on placement
+# estimates, the resizer estimated every net again and timed the block on
+# placement estimates. The tree stage repairs hold on placement estimates,
+# and the ECO stage repairs it on extracted parasitics with the enable of
+# scan freed (runs, Repair after global routing).
 puts "Joined [join_fences [ord::get_db_block]] repair cells to their fences"
 global_route -start_incremental
 # Free cells that the resizer put inside a fence must leave it, which can
