@@ -133,7 +133,8 @@ L2 ports
 A request covers ``beats`` consecutive sectors from its address, in increasing
 order. L2 rules that the block relies on:
 
-* Read beats return in request order, each request's beats in address order.
+* Read beats return in request order, each request's beats in address order,
+  and only for requests that the block made.
 * The beats of a write follow on ``l2_wr_*`` in the order of the write
   requests. The block offers a write beat only after its request has
   transferred, so a beat never precedes its request.

@@ -181,3 +181,53 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 3,991 after the first optimization iteration, not finished
      - 108,334
      - ECO stage on the first pass's routed database
+   * - repair trial A
+     - 79841d9 (tree), trial script
+     - ``repair_design`` on global-route parasitics, stopped
+     - -346.4 before repair
+     - -67,795 before repair
+     - not run
+     - 0
+     - not run
+     - not counted
+     - Repair after global routing
+   * - repair trial B
+     - 79841d9 (tree), trial script
+     - slew repair on placement estimates, global route, setup repair
+     - -114.2 after setup repair
+     - -736.8 after setup repair
+     - not run
+     - 0
+     - not run
+     - not counted
+     - Repair after global routing
+   * - third full pass
+     - 765094b
+     - hold repair after global route, stopped after 40 min
+     - -120.2 after setup repair
+     - not read
+     - SS -35.3, FF -40.7 before repair
+     - 0
+     - not run
+     - not counted
+     - Repair after global routing
+   * - repair trial E, SPEF read back
+     - 765094b (tree), trial script
+     - setup and hold repair on SPEF read back
+     - -9.4, on placement estimates (not adopted)
+     - -9.4
+     - SS +17.4, FF +8.0 (placement estimates)
+     - 0
+     - not run
+     - not counted
+     - Repair after global routing
+   * - trial leaf split with tree buffers
+     - 765094b (placed), trial regions.tcl
+     - clock tree and global route, before repair
+     - -418.8 before repair
+     - not read
+     - FF -58.6 before repair
+     - 0
+     - not run
+     - 94,189 after the tree
+     - Repair after global routing

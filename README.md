@@ -184,9 +184,27 @@ pins the thread count, so runs repeat exactly. Results go to build/.
   50 um more than their half-perimeter.
 - The ECO stage re-runs the detailed router on the whole block, which takes
   as much memory as the route stage (about 21 GB at 8 threads).
-- Three mutants survive (the plane store's enable, a plane-store write on
-  every landing beat, the read-tracking FIFO's not-empty flag); for each we
-  found that no test at the ports can tell it from the design.
+- Three mutants survive the bench. Their arguments, from the RTL:
+  - Mutant 19, the plane store's enable stuck at 1 in one half: the half
+    then reads its read address in every cycle without a write. A read has
+    no side effect, and the swizzle converter uses the read data only in
+    the third cycle after its own read, in which both designs hold the data
+    of that read; a write in the same cycle wins in both. It is equivalent
+    at the ports.
+  - Mutant 102, the track FIFO's not-empty flag stuck at 1: the flag only
+    gates the landing of a return beat, and the L2 returns only the beats of
+    requests that the block made, each of which pushed a track first
+    (interface, L2 rules). It differs only for a return beat that no request
+    asked for, which the interface leaves undefined.
+  - Mutant 98, a plane-store write on every landing beat: the extra writes
+    go to the landing slot's own four plane-store words, which the slot's
+    plane landing, always after its depth landing, writes again before the
+    swizzle reads them; the swizzle does not read in a cycle with a write,
+    so no data changes. What changes is timing: a T to X conversion also
+    waits on other slots' depth landings. The bench's throughput cases do
+    not see that; a bound on T to X throughput under concurrent landings
+    would, and the specification gives none, so the mutant stands as a
+    listed survivor.
 - The SRAM models are typical-only, so every SRAM timing figure and the
   Liberty views are estimates.
 - The bench does not check counter wrap, which needs 2^32 completions, or
