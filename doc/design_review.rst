@@ -165,9 +165,15 @@ the west pin pitch and the pass pins were recomputed and hold.
        clock slew).
      - medium
      - Tree, tap and repair cells join the fence of their loads before each
-       legalization, and leaves that reach two fences are split.
+       legalization, and leaves that reach two fences are split. The split
+       leaves whole a leaf whose loads include a tree buffer: one such leaf
+       in the south-east drives the three clock gates of staging bank 1, 40
+       to 50 um away in channel 1, and their trees arrive 150 ps late on
+       global-route parasitics (runs, Repair after global routing). A trial
+       fix is recorded there and not adopted; the row stays open.
      - clock-tree slew at every register from ``make check-targets`` at each
-       corner and mode, and the sign-off clocks check
+       corner and mode, and the sign-off clocks check; neither has run on
+       the second floorplan
    * - R17
      - The plane-store pins face east while the T to X stencil comes from the
        L2 block, so an L-shaped route from (40, 104) to (125, 21) runs

@@ -643,6 +643,28 @@ where that keeps the chains within 1% of each other. A hop then changes leaf
 about 1,400 times in 18,738 flops, against 13,500 times when the chains
 followed placement bands.
 
+Repair order
+~~~~~~~~~~~~
+
+Each stage repairs on the best parasitics it has, and hold repair always
+keeps a setup margin, so that a hold cell does not undo setup:
+
+* placement: slew, capacitance and setup on placement estimates, with SLVT
+  allowed;
+* clock tree: setup, then hold with an 8 ps hold margin and a 20 ps setup
+  margin, on placement estimates with propagated clocks;
+* global route: slew, capacitance and long wires on placement estimates
+  before routing, then setup on global-route parasitics after it. Hold is
+  not repaired here, because the resizer reroutes the whole grid after each
+  hold buffer on those parasitics;
+* ECO on the routed block: slew and capacitance, setup with a 5 ps margin,
+  then hold with a 5 ps hold margin and a 5 ps setup margin, on extracted
+  parasitics; only the changed nets and their neighbours are routed again.
+
+The 5 ps of hold left inside the block is for the top, which times the
+block flat with its neighbours and can read hold a few picoseconds worse
+than the block alone.
+
 Power and timing
 ----------------
 

@@ -182,3 +182,38 @@ the macro row, where the detours of the crossing nets also run, so their
 routed length, and the arrival at each region, may well depend on the
 congestion there; the routed length of each trunk net was not measured. A
 tree whose trunk follows the regions is the next change to try.
+
+The stage of 0be75be
+--------------------
+
+The global-route stage of 0be75be ran twice on the clock-tree database of
+the same stage scripts: once at 6 threads from the tree of the 765094b pass,
+and once in the release run at 8 threads from its own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 6 threads, tree of 765094b
+     - release run, 8 threads
+   * - global route wire
+     - 1,368,460 um
+     - 1,370,338 um
+   * - before repair: SS setup, SS hold, FF hold
+     - -270.5 ps (1,269), -35.3 ps (256), -40.7 ps (178)
+     - -345.0 ps (949), -74.9 ps (452), -59.8 ps (716)
+   * - after setup repair, legalization and rerouting
+     - -158.4 ps (86), -28.2 ps (259), -40.7 ps (350)
+     - -181.2 ps (140), -74.9 ps (452), -59.8 ps (716)
+   * - stage time
+     - 16 min
+     - 14 min
+
+The two clock-tree databases differ in two cells: two buffers of the plane
+store's gated read tree sit up to 0.54 um apart, after legalization in a
+different order; the placed databases are the same cell for cell. That
+small difference gave a different global route and 75 ps more setup miss
+before repair, so the stage figures at global route carry at least that
+much noise, and a change judged there needs more than one run to be
+believed. The placed databases of the two passes were compared with an
+odb script; the cause of the different legalization was not traced.
