@@ -188,14 +188,14 @@ The stage of 0be75be
 
 The global-route stage of 0be75be ran twice on the clock-tree database of
 the same stage scripts: once at 6 threads from the tree of the 765094b pass,
-and once in the release run at 8 threads from its own tree.
+and once in the third full pass at 8 threads from its own tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 6 threads, tree of 765094b
-     - release run, 8 threads
+     - third full pass, 8 threads
    * - global route wire
      - 1,368,460 um
      - 1,370,338 um

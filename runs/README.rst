@@ -201,7 +201,7 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not run
      - not counted
      - Repair after global routing
-   * - third full pass
+   * - full pass of 765094b (trial D)
      - 765094b
      - hold repair after global route, stopped after 40 min
      - -120.2 after setup repair
@@ -231,3 +231,23 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not run
      - 94,189 after the tree
      - Repair after global routing
+   * - third full pass
+     - 0be75be
+     - detailed route, stopped after 148 min
+     - -181.2 at global route after repair
+     - -4,644 at global route after repair
+     - SS -74.9, FF -59.8 at global route, not repaired there
+     - 0
+     - 787 markers after 15 iterations
+     - 94,498 after the tree
+     - Third full pass, stopped in detailed routing
+   * - marker map, 2 iterations
+     - 0be75be (global route), runs/trials/route_markers.tcl
+     - detailed route, iteration 1
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 26,671 after iteration 1
+     - not counted
+     - Third full pass, stopped in detailed routing

@@ -15,3 +15,7 @@ A to C, and ``expT`` is trial E, which reads ``GR_DB``, the database that
 placement estimates and on global-route parasitics of ``GR_DB``.
 ``leaf_split.diff`` is the trial change to the leaf split, against
 flow/regions.tcl of 0be75be; apply it with ``git apply`` to repeat the trial.
+
+``route_markers.tcl`` routes a global-route database (``GR_DB``) for
+``ITERATIONS`` iterations of the detailed router and writes the marker
+report after each into ``OUT``.
