@@ -65,13 +65,6 @@ if {$step eq "repair"} {
   set_thread_count $threads
   set block [ord::get_db_block]
 
-  set fill_cells {}
-  foreach flavour {L SL} {
-    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_cells ${master}_ASAP7_75t_$flavour
-    }
-  }
-
   proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }

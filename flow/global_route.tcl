@@ -21,17 +21,7 @@ source flow/timing_summary.tcl
 # leave within that distance while the fences are exclusive. Every fence
 # but the pass band is removed, so such a buffer settles in the channel or
 # the fence beside it.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  if {[$region getName] eq "pass_stage"} continue
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
+release_fences [ord::get_db_block] pass_stage
 
 # SLEW AND CAPACITANCE ON PLACEMENT ESTIMATES
 # repair_design on global-route parasitics reroutes the dirty nets through

@@ -370,3 +370,19 @@ proc join_port_buffers {block reach} {
   }
   return $joined
 }
+
+# FENCES RELEASED
+# Removes every fence but the one named, with its group, so that later
+# legalization may move a cell across the old fence edges.
+proc release_fences {block keep} {
+  foreach region [$block getRegions] {
+    if {[$region getName] eq $keep} continue
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}

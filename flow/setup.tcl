@@ -37,6 +37,15 @@ set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
+# Fill and decap of both flavours, largest first. Gaps beside SLVT cells
+# take SLVT fill, so the implant stays continuous along the rows.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavour
+  }
+}
+
 # ROUTING LAYERS
 # M8 and M9 carry the power grid alone.
 set signal_layers M2-M7

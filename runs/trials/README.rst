@@ -10,8 +10,8 @@ runs from the project's root in a session of its own, for example::
 
 ``pro.tcl`` reads the clock-tree database named by ``CTS_IN`` and releases
 the fences as the global-route stage does. ``expA`` to ``expC`` are trials
-A to C, and ``expT`` is trial E, which reads ``GR_DB``, the database that
-``expC`` writes. ``lat2.tcl`` writes the clk arrival of every clock pin on
+A to C, and ``expT`` is trial E, run with ``CTS_IN`` naming the database
+that ``expC`` writes. ``lat2.tcl`` writes the clk arrival of every clock pin on
 placement estimates and on global-route parasitics of ``GR_DB``.
 ``leaf_split.diff`` is the trial change to the leaf split, against
 flow/regions.tcl of 0be75be; apply it with ``git apply`` to repeat the trial.

@@ -1,15 +1,6 @@
-source flow/setup.tcl
-source flow/timing_summary.tcl
-proc stamp {msg} { puts "=== [clock format [clock seconds] -format %H:%M:%S] $msg" }
-read_db $::env(GR_DB)
-read_timing_views {SS FF}
-set ::clock_tree_built 1
-read_sdc constraints/depth_convert_func.sdc
-read_parasitic_estimates
-set_dont_use $dont_use_cells
-set_thread_count $threads
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.10
+# CTS_IN names the database that expC.tcl writes; its fences are already
+# released, so pro.tcl only reads it and sets the session up.
+source runs/trials/pro.tcl
 stamp "GR start"
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing -spef_file $::env(OUT)/groute.spef

@@ -6,9 +6,6 @@ read_sdc constraints/depth_convert_func.sdc
 read_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10
-set sinks {}
-foreach inst [get_cells -hierarchical *] {
-}
 set clkpins [get_pins -hierarchical */CLK]
 foreach src {placement global_routing} {
   if {$src eq "global_routing"} { global_route -congestion_iterations 100 }
@@ -19,7 +16,6 @@ foreach src {placement global_routing} {
     if {$a eq ""} continue
     set inst [[sta::sta_to_db_pin $p] getInst]
     set loc [$inst getLocation]
-    # leaf driver
     set net [get_nets -of_objects $p]
     set drv [get_pins -of_objects $net -filter "direction==output"]
     puts $f "[get_full_name $p] [lindex $loc 0] [lindex $loc 1] $a [get_full_name $net] [get_full_name $drv]"

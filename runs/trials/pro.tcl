@@ -9,14 +9,6 @@ read_parasitic_estimates
 set_dont_use $dont_use_cells
 set_thread_count $threads
 source flow/timing_summary.tcl
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  if {[$region getName] eq "pass_stage"} continue
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] { $group removeInst $inst }
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
+release_fences [ord::get_db_block] pass_stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.10

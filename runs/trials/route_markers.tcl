@@ -4,12 +4,6 @@
 source flow/setup.tcl
 read_db $::env(GR_DB)
 set_thread_count $threads
-set fill_cells {}
-foreach flavour {L SL} {
-  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${master}_ASAP7_75t_$flavour
-  }
-}
 filler_placement $fill_cells
 global_connect
 set_routing_layers -signal $signal_layers -clock $clock_layers
