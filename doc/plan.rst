@@ -539,16 +539,16 @@ always meet. By then a cell moves only a few microns.
      - x 17.7 to 35.7 and 71.2 to 89.2, y 0 to 84
      - 17.6%
    * - north-west
-     - x 0 to 90, y 86.1 to 168.75
-     - 48.3%
+     - x 0 to 100, y 86.1 to 168.75
+     - 43.5%
    * - north-east
-     - x 94 to 218, y 86.1 to 168.75
-     - 51.2%
+     - x 104 to 253, y 86.1 to 168.75
+     - 42.6%
    * - south-east
      - x 128 to 218, y 0 to 82
      - 49.2%
    * - pass band
-     - x 218 to 253, y 76.9 to 91.9
+     - x 218 to 253, y 71.1 to 86.1
      - 37.9%
 
 A fence's size follows from its synthesized area, the 10% that placement
@@ -561,6 +561,18 @@ gates. A first assignment left every gate that served two regions free
 (631 um2), and the placer packed them into the 4 um strip between the
 north-west and north-east fences, where global routing overflowed. The
 channels are set by their mouths, not by area.
+
+Sized so, the fences routed globally without overflow, but detailed routing
+of the third full pass did not converge (787 markers after fifteen
+iterations, against 1 on the first floorplan). Placed at about 55%, the
+fences held a median of 1,250 signal pins in a 10 x 10 um bin, against 970
+on the first floorplan, and the east band north of the pass registers
+(about 2,700 um2) held almost no cells. The north-east fence therefore runs
+to the east core edge above the pass registers, which now sit just below
+it (still across the middle of the core), and the north-west fence is
+10 um wider over S3. Both stand near 43% at floorplan and about 47% once
+placed; the south-east fence, where few markers gathered, keeps its box.
+The pass-through wires run over the north-east fence on M5 and M7 only.
 
 Channel width
 ~~~~~~~~~~~~~

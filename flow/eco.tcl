@@ -101,6 +101,7 @@ if {$step eq "repair"} {
   # Nets that repair creates or changes keep no extracted parasitics until
   # the extraction after routing, so repair sees them without wire load.
   remove_fillers
+  global_route_layers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5

@@ -139,26 +139,31 @@ foreach name {channel0 channel1} span [list $c0 $c1] {
 
 # The L2 port and the converters over the channel mouths in the north-west,
 # the register file, lanes and fit in the north-east, and the sequencer,
-# pack converter and plane-store wrapper beside the plane-store pins. Each
-# box is sized in the plan for about 55% once placement has added its
-# buffers. The strips left between the fences take the gates that serve
-# two regions.
+# pack converter and plane-store wrapper beside the plane-store pins. The
+# strips left between the fences take the gates that serve two regions.
+# At about 55% a fence, the placed cells stood at 1,250 signal pins a
+# 10 x 10 um bin (median) against 970 on the first floorplan, while the
+# east band north of the pass registers held almost none, and detailed
+# routing did not converge (plan, Regions). The north-east fence therefore
+# runs to the east core edge above the pass registers, and the north-west
+# fence is 10 um wider, which puts both near 43% at floorplan.
 set north_bottom [expr {$macro_top + 1.0}]
 set east_edge [expr {$core_right - 35.0}]
-set northwest_right [expr {$core_x + 90.0}]
-set northeast_left [expr {$core_x + 94.0}]
+set northwest_right [expr {$core_x + 100.0}]
+set northeast_left [expr {$core_x + 104.0}]
 set southeast_left [expr {$store_right + 4.4}]
 set southeast_top [expr {$core_y + 82.0}]
 dict set fences northwest [list $core_x $north_bottom $northwest_right $core_top]
-dict set fences northeast [list $northeast_left $north_bottom $east_edge $core_top]
+dict set fences northeast [list $northeast_left $north_bottom $core_right $core_top]
 dict set fences southeast [list $southeast_left $core_y $east_edge $southeast_top]
 
-# The pass-through registers sit at mid-height across the east band, so
-# that each bit runs straight from its north pin to its south pin.
+# The pass-through registers sit near mid-height across the east band, just
+# below the north-east fence, so that each bit runs straight from its north
+# pin to its south pin.
 set band_left $east_edge
 set pass_height 15.0
-set pass_bottom [expr {$core_y + ($core_height - $pass_height) / 2}]
-set pass_top [expr {$pass_bottom + $pass_height}]
+set pass_top $north_bottom
+set pass_bottom [expr {$pass_top - $pass_height}]
 dict set fences pass_stage [list $band_left $pass_bottom $core_right $pass_top]
 
 set fence_fill_limit 0.60

@@ -37,11 +37,15 @@ detailed_placement -max_displacement {2000 400}
 # GLOBAL ROUTE
 # Nets between the channels and the sequencer must run north around the
 # macro row, and the router's Steiner trees first put them over it. At the
-# placer's 0.25 adjustment the overflow over the macros stalled near 15,700
-# after 15 iterations, because the detours found no room north of the row.
-# At 0.10 it fell to about 1,000 in the same iterations.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.10
+# placer's 0.25 adjustment on every layer the overflow over the macros
+# stalled, because the detours found no room north of the row, and at 0.10
+# on every layer global routing converged but packed M2 to M4 so full that
+# detailed routing did not converge (runs, Third full pass). M2 to M4 keep
+# the placer's 0.25, where pins and short wires crowd, and the long detours
+# take M5 to M7 at 0.10 (global_route_layers in setup.tcl). On the third
+# pass's database the overflow then fell from 440 after 10 iterations to 31
+# after 20 (runs, Routing convergence).
+global_route_layers
 global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose \
     -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing

@@ -51,6 +51,15 @@ foreach flavour {L SL} {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Layers and adjustments of every global route, full or incremental: M2 to
+# M4 at the placer's 0.25, M5 to M7 at 0.10 for the detours around the
+# macro row (reasons in global_route.tcl).
+proc global_route_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment M2-M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.10
+}
+
 # TIMING VIEWS
 proc read_timing_views {corners} {
   source $::platform/liberty_suppressions.tcl
