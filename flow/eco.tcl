@@ -102,7 +102,7 @@ if {$step eq "repair"} {
   # the extraction after routing, so repair sees them without wire load.
   remove_fillers
   global_route_layers
-  global_route -start_incremental
+  global_route -start_incremental -congestion_iterations 30 -allow_congestion
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
 
@@ -209,7 +209,7 @@ if {$step eq "repair"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt
 
   # Fill as at routing
   filler_placement $fill_cells

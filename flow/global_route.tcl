@@ -44,9 +44,12 @@ detailed_placement -max_displacement {2000 400}
 # the placer's 0.25, where pins and short wires crowd, and the long detours
 # take M5 to M7 at 0.10 (global_route_layers in setup.tcl). On the third
 # pass's database the overflow then fell from 440 after 10 iterations to 31
-# after 20 (runs, Routing convergence).
+# after 20 and 10 after 30, one track each in scattered cells, at about a
+# minute an iteration (runs, Routing convergence). The router stops after
+# 30 iterations and hands such a remainder to detailed routing; the stage
+# log keeps the final congestion report with the overflow that is left.
 global_route_layers
-global_route -congestion_iterations 100 -congestion_report_iter_step 10 -verbose \
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_iter_step 10 -verbose \
     -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 timing_summary $reports/timing.groute.rpt
@@ -56,6 +59,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 # Setup is repaired on the global-route parasitics, outside incremental
 # routing; the resizer reroutes the nets of each move as it goes. Its new
 # cells are legalized and routed once at the end.
+# The overflow left by the router is not worked on again after each move:
+# the resizer's reroutes get no congestion iterations of their own.
+grt::set_congestion_iterations 0
 repair_timing -setup -repair_tns 100 -max_passes 5
 
 # HOLD
@@ -68,11 +74,11 @@ repair_timing -setup -repair_tns 100 -max_passes 5
 # and the ECO stage repairs it on extracted parasitics with the enable of
 # scan freed (runs, Repair after global routing).
 puts "Joined [join_fences [ord::get_db_block]] repair cells to their fences"
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 30 -allow_congestion
 # Free cells that the resizer put inside a fence must leave it, which can
 # take them further than the default search.
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $reports/congestion.repair.rpt
+global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.repair.rpt
 estimate_parasitics -global_routing
 timing_summary $reports/timing.repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.groute.rpt
