@@ -145,9 +145,14 @@ the west pin pitch and the pass pins were recomputed and hold.
        pack converter and plane-store wrapper in a south-east fence beside the
        plane store, and the L2 port with the converters in a north-west fence
        over the channel mouths. Each fence is sized from its synthesized
-       area at about 55% once placed.
+       area at about 55% once placed. At 55% detailed routing did not
+       converge (pins per area a quarter above the first floorplan's), so
+       the north-east fence now takes the east band above the pass
+       registers and the north-west fence is 10 um wider, both near 43% at
+       floorplan.
      - region densities at placement (runs, second floorplan), the layout
-       picture and ``make check-floorplan``
+       picture and ``make check-floorplan``; pins per bin and markers per
+       iteration (runs, Routing convergence; Fourth full pass)
    * - R15
      - Stacked instances abut through the pass pins, so a clock pin on the
        north edge faces the neighbour's south edge, where nothing can reach

@@ -39,7 +39,7 @@ coordinates, and the exact pin boxes are in the LEF.
      - ``barrier_desc_*`` and ``barrier_done_*``
      - 84
    * - east, middle
-     - beside the pass registers at mid-height
+     - beside the pass registers, y 71 to 86 um, just below the middle
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_resetn``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - 21

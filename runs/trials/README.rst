@@ -19,3 +19,11 @@ flow/regions.tcl of 0be75be; apply it with ``git apply`` to repeat the trial.
 ``route_markers.tcl`` routes a global-route database (``GR_DB``) for
 ``ITERATIONS`` iterations of the detailed router and writes the marker
 report after each into ``OUT``.
+
+``gr_adjust.tcl`` routes a global-route database (``GR_DB``) again with the
+layer adjustments in ``ADJ`` (pairs of layer range and adjustment) and the
+region adjustments in ``REGIONS`` (lists of ``lx ly ux uy layer
+adjustment`` in um), and writes its congestion reports every 10 iterations
+into ``OUT`` (record Routing convergence). ``pin_density.tcl`` writes the
+cell area and connected signal pins of every 10 x 10 um bin of ``DB`` into
+``OUT``, and ``pin_density_summary.py`` sums such a table up.
