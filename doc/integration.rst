@@ -9,8 +9,10 @@ the hand-off views below. Port and register behaviour is in the
 ``depth_convert interface`` note, and the floorplan and clocking are in the
 ``depth_convert plan`` (Floorplan, Clocks and crossings, Power and timing).
 
-The block is not signed off yet. Figures marked "first full pass" come from
-the first pass to GDS, and the release run replaces them.
+The block is not signed off yet. Figures marked "fourth pass" come from
+the fourth full pass's routed database, taken to GDS and sign-off with its
+ECO stage left out (README, figures); figures marked "first full pass" come
+from the first floorplan's pass to GDS. The release run replaces both.
 
 Pins
 ----
@@ -74,8 +76,8 @@ north to south, because ``pass_in`` must face north.
 The pass-through budget is 500 ps on each side, so the output budget of one
 instance and the input budget of the next add up to the whole 1.0 ns cycle.
 Clock skew between two neighbours is taken from the slack that the block
-keeps beyond its budgets (first full pass: +101.4 ps on ``pass_in`` and
-+190.4 ps on ``pass_out`` at SS).
+keeps beyond its budgets (fourth pass: +117.8 ps on ``pass_in`` and
++287.7 ps on ``pass_out`` at SS).
 
 Clocks
 ------
@@ -169,36 +171,36 @@ Liberty views carry the spread as clock tree path arcs on ``clk`` and
      - ``axi_clk``
    * - mean arrival at the registers
      - SS
-     - 466.1 ps (first full pass)
-     - 456.7 ps (first full pass)
+     - 437.3 ps (fourth pass)
+     - 412.2 ps (fourth pass)
    * -
      - FF
-     - 286.8 ps (first full pass)
-     - 273.0 ps (first full pass)
+     - 276.4 ps (fourth pass)
+     - 246.8 ps (fourth pass)
    * - earliest and latest register
      - SS
-     - 384.2 to 578.1 ps (first full pass)
-     - 440.1 to 464.8 ps (first full pass)
+     - 379.2 to 652.0 ps (fourth pass)
+     - 379.9 to 453.8 ps (fourth pass)
    * -
      - FF
-     - 230.6 to 419.6 ps (first full pass)
-     - 262.5 to 279.7 ps (first full pass)
+     - 236.1 to 455.9 ps (fourth pass)
+     - 222.9 to 276.3 ps (fourth pass)
    * - clock tree path arcs of the Liberty view, shortest to longest
      - SS
-     - 273.1 to 549.5 ps (first full pass)
-     - 405.8 to 494.5 ps (first full pass)
+     - 313.1 to 651.7 ps (fourth pass)
+     - 346.5 to 476.7 ps (fourth pass)
    * -
      - FF
-     - 166.0 to 407.3 ps (first full pass)
-     - 243.1 to 275.7 ps (first full pass)
+     - 198.7 to 464.2 ps (fourth pass)
+     - 205.1 to 271.5 ps (fourth pass)
    * - skew at the port registers
      - SS
-     - 96.3 ps (first full pass)
-     - from the release run
+     - 166.0 ps, on ``u_port_reset.reset_out_n`` (fourth pass; limit 50)
+     - 47.0 ps (fourth pass)
    * -
      - FF
-     - from the release run
-     - from the release run
+     - 146.5 ps (fourth pass)
+     - 29.8 ps (fourth pass)
 
 Resets
 ------
@@ -268,12 +270,12 @@ enable of every clock gate. Chain order is in the final netlist.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``axi_clk``
-     - 365 (first full pass)
+     - 363 (fourth pass)
    * - 1 to 7
      - ``scan_in[7:1]``
      - ``scan_out[7:1]``
      - ``clk``
-     - 18,280 in the seven chains (first full pass)
+     - 18,375 in the seven chains, 2,616 to 2,640 each (fourth pass)
 
 At the top, 16 instances give 128 chains, and the chip's shift time follows
 the longest chain that the top forms from them.
@@ -285,11 +287,12 @@ The supply pins are the M9 straps: 12 for ``VDD`` and 12 for ``VSS``, each
 1.6 um wide, running the full height at a pitch of 21.6 um. M8 carries the
 block's own straps under them, so the top reaches the block on M9 only.
 
-At the bench's sustained workload the block takes 64.7 mW at TT, of which
-32.8 mW is in the macros (first full pass), so 16 instances take about
-1.04 W. The specification gives the block 3% of 0.7 V, 21 mV, of static
-drop on each rail, measured from its own M9 pins. The first full pass
-measured 9.4 mV (1.34%), fed over its 12 M9 pins of each rail. The drops of
+At the bench's sustained workload the block takes 62.4 mW at TT, of which
+32.9 mW is in the macros (fourth pass), so 16 instances take about
+1.0 W. The specification gives the block 3% of 0.7 V, 21 mV, of static
+drop on each rail, measured from its own M9 pins. The fourth pass
+measured 10.1 mV (1.44%) on VSS and 5.6 mV (0.80%) on VDD, fed over its 12
+M9 pins of each rail (first full pass: 9.4 mV, 1.34%). The drops of
 the levels add, so the top's grid from the bumps to these pins must stay
 within what the chip's limit leaves after the block's 21 mV.
 
@@ -364,14 +367,16 @@ Using the timing models
   drivers.
 * Each output has one clock-to-output table, its latest change, so hold on
   paths from the block's outputs is optimistic through the model (by up to
-  271.8 ps at SS on ``l2_req_valid`` in the first full pass). The top checks
+  357.9 ps at SS on ``barrier_done_valid`` and 220.1 ps at FF on
+  ``l2_req_valid`` in the fourth pass). The top checks
   those paths in flat timing with the block's netlist and SPEF.
 
 Known limits
 ------------
 
-* The block is not signed off. Setup and hold, slew, the clock tree's slew
-  and the port skew missed in the first full pass, as the README lists.
+* The block is not signed off. Setup at SS, hold, slew and capacitance,
+  the clock-pin slew and the port skew of ``clk`` missed in the fourth pass
+  (with its ECO repair left out), as the README lists.
 * The SRAMs have a typical-only model, so every SRAM timing figure and both
   Liberty views are estimates, and the GDS holds no SRAM layout.
 * The LEF leaves no routing over the block on M1 to M8. Top-level signals

@@ -251,3 +251,43 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 26,671 after iteration 1
      - not counted
      - Third full pass, stopped in detailed routing
+   * - adjustment trials Z, A to F
+     - 0be75be (global route), runs/trials/gr_adjust.tcl
+     - global route only
+     - not timed
+     - not timed
+     - not timed
+     - Z none; B 10 after 30 iterations; A, C to F 1,659 to 13,712 after 10, stopped
+     - not run
+     - not counted
+     - Routing convergence: pin density and layer adjustments
+   * - global-route stage of d160d33 on the third pass's tree
+     - d160d33 (stage), 0be75be (tree)
+     - global route and setup repair, then initial detailed route
+     - -531.8 before repair, -510.1 after
+     - -278,443 before repair, -87,693 after
+     - SS -189.0, FF -163.0
+     - 0
+     - 53,060 after the initial route
+     - not counted
+     - Routing convergence: pin density and layer adjustments
+   * - fourth full pass
+     - d160d33
+     - detailed route to 0 markers; ECO stage stopped in its detailed route
+     - -164.7 at global route after repair; -239.7 extracted before the ECO
+     - -5,072 at global route after repair; -60,510 extracted
+     - SS -52.0, FF -100.0 extracted before the ECO
+     - 0
+     - 0 after the route stage; 2,396 after 12 iterations of the ECO route, stopped
+     - 94,689 after the tree
+     - Fourth full pass
+   * - sign-off of the fourth pass, ECO stage left out
+     - d160d33
+     - final stage, GDS, views, own scripts, ``signoff run``
+     - -239.7 (sign-off, SS)
+     - -60,480 (sign-off, SS)
+     - SS -52.0, TT -80.7, FF -100.0 (sign-off)
+     - 0
+     - 0 markers; DRC and LVS clean
+     - 95,034
+     - Fourth full pass

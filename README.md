@@ -8,39 +8,42 @@ on a 1.0 GHz core clock with a 500 MHz AXI4-Lite register port, six SRAM
 macros and a 536-bit pass-through register stage for the texture partition's
 return bus. The chip has 16 instances, one per L2 slice.
 
-![routed depth_convert](runs/routed.png)
+![routed depth_convert](runs/routed_fourth.png)
 
-The picture is the routed layout of the first full pass (runs, First full
-pass to GDS and sign-off): the macro row along the south edge with its two
-channels, the L2 pins on the west, the pass band and its register block on
-the east. Fill and decap are left out. The second floorplan, with the row
-from the west core edge and the fences, is in runs/floorplan_after.png
-after placement; no routed picture of it exists yet, because its only pass
-that reached detailed routing was stopped before the routed database was
-written.
+The picture is the final layout of the fourth full pass (d160d33, runs,
+Fourth full pass), taken to GDS with its ECO stage left out: the macro row
+along the south edge from the west core edge with its two channels, the L2
+pins on the west edge north of the row, the north-west fence (L2 port and
+converters) and the north-east fence (register file, lanes, fit) above the
+row, the south-east fence (sequencer, pack converter, plane-store wrappers)
+beside the plane store, and the pass registers on the east edge. Fill and
+decap are left out. The first floorplan's routed layout is in
+runs/routed.png.
 
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made: no
-full pass of the second floorplan has reached `make signoff` yet.
+`make signoff` of the second floorplan has finished uninterrupted, because
+the detailed route of its ECO stage did not converge.
 
-- The first full pass (stage scripts of 7bdab58) went from the frozen RTL
-  to GDS and through `make signoff` and ended SIGNOFF FAIL: nets that
-  crossed the macro row set 2,706 setup misses at SS.
-- The floorplan was rebuilt from the data flow and judged at placement, the
-  clock tree and global route (runs, Second floorplan).
-- The second full pass stopped in repair after global routing, which
-  rerouted the whole grid after every repair buffer (runs, Second full pass;
-  cause and fix in runs, Repair after global routing).
-- The third full pass (0be75be, from a clean checkout at 8 threads) ran
-  synthesis to global route and setup repair in 43 minutes and then
-  detailed routing, which converged far more slowly than the first pass's
-  and was stopped after 148 minutes with 787 markers (runs, Third full
-  pass, stopped in detailed routing). Its ECO stage, extraction, GDS, views and
-  `make signoff` did not run.
-
-Every miss of the first pass stands in signoff/pending with its figure;
-the third pass's figures at global route are beside them below.
+- The fourth full pass (d160d33, `make signoff` from a clean checkout at 8
+  threads) went from synthesis to a routed database with **zero routing
+  markers** in 91 minutes. The wider fences cut the signal pins per area to
+  the first floorplan's level, and detailed routing converged in 48 minutes
+  where the third pass's had 787 markers after 148 (runs, Routing
+  convergence). Its ECO stage repaired the routed block to SS setup -52.4 ps
+  and positive hold on estimates, but the detailed route of the 23,730
+  changed nets stood at 2,396 markers after twelve iterations and was
+  stopped.
+- The same routed database, taken through the final stage, GDS, the views,
+  the own scripts and `signoff run` with the ECO stage left out, gives
+  **SIGNOFF FAIL** with 22 checks passed (routing, DRC, LVS, IR drop,
+  power, equivalence to the RTL, gate-level simulation, scan on all 8
+  chains, views, macro crossings among them) and misses in setup, hold,
+  port skew, clock-pin slew, slew and capacitance. These are the figures in
+  the table below. That run is not the uninterrupted `make signoff` that a
+  release needs, and its hold, slew and capacitance are those of the routed
+  block before the ECO stage's repair.
 
 Closed:
 
@@ -48,44 +51,44 @@ Closed:
   change, the reference model and its cases, the RTL, frozen at 5a46687, and
   the self-checking testbench with 100% line and branch coverage, short runs
   at LANES 4 and 8, reset sweeps across the crossing, and an argument for
-  each of the three surviving mutants (Known weaknesses)
+  each surviving mutant (Known weaknesses)
 - the second floorplan: the macro row from the west core edge with two 20 um
   channels, L2 pins north of the row, clock, reset and scan pins on the east
   edge, a signal blockage on M5 to M7 over every macro, and six exclusive
-  fences sized from each region's synthesized area; no signal net crosses a
-  macro at global route, which converges with no overflow
-- the clock tree built per region (leaves split at fence edges, tree cells
-  in the fence of their sinks, SRAM taps about 60 ps early), and scan chains
-  stitched again leaf by leaf after the tree, which cut the hold cells from
-  7,591 to 2,410
-- the global-route stage with its repair in 14 minutes: slew and capacitance on
-  placement estimates before routing, setup on routed estimates after it
-- the flow from synthesis to GDS, the hand-off views with their read-back
-  check (a moved pin and scaled arcs are seen to fail it), and the own
-  scripts that `make signoff` runs beside the command
+  fences, the north-west and north-east ones near 43% at floorplan; no
+  signal net crosses a macro at global route or in the final layout
+- detailed routing of the second floorplan: zero markers, DRC clean beyond
+  the stock markers and LVS clean in sign-off (fourth pass)
+- the netlist proved equal to the RTL in sign-off (synthesis with -keepdc),
+  and scan shift passing on all 8 chains, none ending on a synchronizer's
+  first stage
+- the clock tree built per region, scan chains stitched again leaf by leaf
+  after the tree (2,343 hold cells after the tree, from 7,591)
+- the global-route stage with its repair in 21 minutes, and the flow from
+  synthesis to GDS with the hand-off views and their read-back check (a
+  moved pin and scaled arcs are seen to fail it), built and checked on the
+  fourth pass's final database
 
 Open:
 
-- setup at global route: -181.2 ps at SS after repair against the goal of
-  -50 ps, set by clock arrivals that move apart by region on routed
-  parasitics (launch in the south-east about 66 to 95 ps after capture in
-  the north-west) and by long paths between the sequencer and the L2 port;
-- detailed routing of the second floorplan: it converges far more slowly
-  than the first pass's (787 markers after fifteen iterations against 1),
-  with 85% of the markers in the band from the macro row's north edge to
-  the register file, most of them at the register file's read side and
-  over the mouth of channel C1;
-- hold after global route (SS -74.9 ps, FF -59.8 ps on routed estimates),
-  left to the ECO stage, which has not yet run on this floorplan;
-- every sign-off check of the second floorplan, and the release;
-- the `rtl` check, the routing marker and the chain end, whose fixes are
-  committed and wait for a full pass;
-- the ECO stage (`make eco`, run by `make signoff`): on the first pass's
-  routed database it repaired and routed the changed nets down to 3,991
-  markers after the first optimization iteration, but it has not yet been
-  seen to finish (runs, ECO stage);
-- the cell count, 94,498 after the clock tree against the requirements'
-  estimate of about 50,000 and the plan's budget of 96,000.
+- the ECO stage's detailed route (2,396 markers after twelve iterations,
+  mostly shorts on M4 and M3, cause not yet found), and with it every
+  figure after ECO repair and an uninterrupted `make signoff`;
+- setup at SS: -239.7 ps on 1,219 endpoints before the ECO stage, on paths
+  from the sequencer and pack converter in the south-east to the L2 port in
+  the north-west, with the launch clock about 40 to 70 ps after the capture
+  clock; TT and FF setup pass;
+- output setup at SS: -68.2 ps on 29 `l2_wr_data` outputs;
+- hold before the ECO stage: -52.0 ps at SS, -80.7 ps at TT, -100.0 ps at
+  FF, mostly scan hops into registers on the free registers' leaf, whose
+  input slew is 449 ps;
+- port skew of clk: 166 ps against 50 on `u_port_reset.reset_out_n`, on
+  that same leaf; clock-pin slew at TT: 87.2 ps against 60 on 10 pins;
+- slew and capacitance: 4,882 and 177 pins at SS before the ECO stage,
+  because slew is repaired on placement estimates before global routing;
+- setup at global route: -164.7 ps after repair against the goal of
+  -50 ps;
+- release 1.0.
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
@@ -96,39 +99,41 @@ failing test, written in its commit.
 
 Figures come from two runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
-sign-off). The third full pass ran 0be75be from a clean checkout and
-stopped in detailed routing, so its column holds the figures of the stage
-named, on estimates (runs, Third full pass); figures of the clock tree are
-the same as the second floorplan's in runs, Second floorplan.
+sign-off). The fourth full pass ran d160d33 from a clean checkout; its
+column holds the sign-off command's figures of its routed database with
+the ECO stage left out, unless a stage is named (runs, Fourth full pass).
+The commits after d160d33 change records, documents and the pending list
+only.
 
-| Target | Limit | First full pass (7bdab58) | Third full pass (0be75be), stage named |
+| Target | Limit | First full pass (7bdab58) | Fourth full pass (d160d33), ECO stage left out |
 |---|---|---|---|
-| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints, extracted | -9.2 ps (5 endpoints) after the tree; -345.0 ps (949) at global route before repair, -181.2 ps (140) after |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | FF +120.7 ps at global route |
-| hold at SS and FF | 0 ps | -38.0 ps and -73.7 ps (func and shift) | +12.7 ps and -3.4 ps (10 endpoints) after the tree; -74.9 ps and -59.8 ps at global route, not repaired there |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | not run (sign-off check on the routed block) |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | not run (routed block) |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | not run (routed block) |
-| nets over a macro | none | 1,586 at global route, routed 1.58 times their half-perimeter | 0 at global route of the second floorplan (d188c16, `make macro-crossings`); global route with no overflow |
-| hold cells | plan budget 2,000 | 7,591 | 2,410 after the tree |
-| expand throughput | 8 cycles a tile | 8.000, bench `workload` | RTL unchanged |
-| texture throughput | 10 cycles a tile | 10.000, bench `workload` | RTL unchanged |
-| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 11 at LANES 4, 10 at LANES 8 (`make lanes`) |
-| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 94,498 after the tree (86,825 at synthesis) |
-| SLVT share | at most 28% | 2.60% | 2.4% after the tree |
-| starting utilization | 48% | 48.00% | 48.06% at floorplan |
-| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same, fixed |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 563 cells in the pass fence at floorplan |
-| exceptions on register-file paths | none | none | none (constraints unchanged) |
-| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | M2 to M7 at global and detailed route |
-| routing | no marker | 1 marker (M4 spacing at the plane store) | 787 markers after 15 iterations, stopped (0be75be) |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | not run |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW, power and IR run of fe0ec97 on the first pass layout | not run |
-| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% (CI run at 79841d9; RTL and bench unchanged since) |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7%, 90% (CI run at 79841d9; RTL and bench unchanged since) |
-| netlist against RTL (`rtl`) | proved | 12,543 registers differ | synthesis with -keepdc proves it alone; not run on a full pass |
-| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | not run |
-| no control output unknown after reset | none | none | RTL unchanged |
+| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -239.7 ps, 1,219 endpoints; -164.7 ps at global route after repair |
+| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | +19.8 ps and +85.3 ps |
+| output setup at SS | 0 ps | met | -68.2 ps on 29 outputs |
+| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -52.0, -80.7 and -100.0 ps (func and shift), before ECO repair |
+| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 166 ps at SS on 11 registers |
+| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 87.2 ps on 10 pins |
+| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 4,882 slew and 177 capacitance misses at SS, before ECO repair |
+| nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) |
+| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree |
+| expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 |
+| texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 |
+| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) |
+| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 95,034 (86,819 at synthesis) |
+| SLVT share | at most 28% | 2.60% | 3.33% |
+| starting utilization | 48% | 48.00% | 48.06% |
+| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +117.8 ps in, +287.7 ps out |
+| exceptions on register-file paths | none | none | none |
+| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only |
+| routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,899 stock markers, LVS clean |
+| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.44% (10.1 mV, VSS) and 0.80% (VDD) at 62.4 mW |
+| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% |
+| netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal |
+| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | 8 of 8 chains |
+| no control output unknown after reset | none | none | none (`make xcheck`) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -165,7 +170,7 @@ It installs pytest and runs `make ci`: the model's unit tests, `signoff run
 --only lock,design,bench,coverage,mutants` (coverage must reach 90% of lines
 and branches), `make lanes` and `make reset-sweep`, the flow through global
 placement with its checks (`make ci-place`), and `signoff run --early` on the
-placed database. It takes about 17 minutes.
+placed database. It takes about 14 minutes (846 s at d160d33).
 
 `make lanes` builds the testbench at LANES 4 and 8 and runs the sign-off runs
 and six more seeds at each, on the RTL alone, in two to three minutes at 4
@@ -174,8 +179,10 @@ threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
 
 `make signoff` rebuilds everything from a clean checkout to GDS (about three
 and a half hours at 8 threads on the first floorplan; on the second,
-detailed routing alone ran more than two hours without converging) and runs `signoff run
-signoff/depth_convert.toml` beside the own scripts: `make scan-sim` (every chain shifted in Verilator on the
+synthesis to a routed database takes about 90 minutes, and the ECO stage's
+detailed route has not yet finished) and runs `signoff run
+signoff/depth_convert.toml` beside the own scripts, about 35 minutes at 6
+threads: `make scan-sim` (every chain shifted in Verilator on the
 final netlist), `make xcheck` (no control output unknown after reset, in
 Icarus), `make check-targets` (SLVT share, utilization and outline, placed
 cells, pass stage, exceptions on register-file paths, routing layers, clock
@@ -197,32 +204,44 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
 ## Known weaknesses
 
 - The design is about twice the requirements' estimate of 50,000 cells
-  (86,825 at synthesis at LANES 2, the minimum); lanes, the sequencer and the
+  (86,819 cells at synthesis at LANES 2, the minimum, by the sign-off count); lanes, the sequencer and the
   L2 port exceed their estimates. The plan corrects the size to the frozen
   netlist and a budget for added cells, and nothing is padded or cut.
-- Global routing over the macro row converges only at a 0.10 layer
-  adjustment. At the placer's 0.25 the router's Steiner trees put the trunks
-  of nets between the channels and the sequencer over the blocked macros,
-  and the overflow stalled (runs, Second floorplan).
+- Global routing over the macro row does not converge at the placer's
+  0.25 adjustment on every layer: the router's Steiner trees put the trunks
+  of nets between the channels and the sequencer over the blocked macros
+  (runs, Second floorplan). It routes at 0.25 on M2 to M4 and 0.10 on M5 to
+  M7, stops after 30 congestion iterations and hands any remainder to
+  detailed routing; on the fourth pass none was left after about 20. On
+  the third pass's tree the same setting moved clock wires onto longer
+  detours and made hold about 100 ps worse than at 0.10 (runs, Routing
+  convergence).
 - Nets between the sequencer and the bank wrappers, and between the two
   channels, must run north through the channel mouths and back down, about
   50 um more than their half-perimeter.
 - The ECO stage re-runs the detailed router on the whole block, which takes
-  as much memory as the route stage (about 21 GB at 8 threads).
+  as much memory as the route stage (about 21 GB at 8 threads). On the
+  fourth pass it rerouted 23,730 nets after 2,106 added cells and did not
+  converge (2,396 markers after twelve iterations, mostly M4 and M3
+  shorts). Most of its work is slew and capacitance repair (1,225 buffers),
+  because that repair runs on placement estimates before global routing.
 - The clock tree is balanced on placement estimates, and on global-route
   parasitics its arrivals grow by 7 to 159 ps, by region: the trunk
   wanders along the north edge of the macro row, and one leaf in the
   south-east drives the clock gates of staging bank 1 across the row
   (runs, Repair after global routing). Launch in the south-east then comes
   about 95 ps after capture in the north-west, which sets the worst setup
-  paths, from the sequencer to the L2 port and the swizzle.
+  paths, from the sequencer to the L2 port and the swizzle. On the fourth
+  pass's final layout the gap was 40 to 70 ps on the worst paths.
 - Hold is not repaired after global routing, because the resizer reroutes
   the whole grid after each hold buffer there; the tree and ECO stages
   repair it.
-- Detailed routing of the second floorplan converges slowly: the register
-  file's read side in the north-east fence and the expand converter over
-  channel C1's mouth pack more wires than the detailed router can connect,
-  at the global router's 0.10 layer adjustment (runs, Third full pass).
+- The free registers (reset stages and others outside the fences) hang on
+  one leaf, clkbuf_leaf_3_clk_regs_free, whose input slew is 449 ps; its
+  flops are clocked up to 190 ps after their scan predecessors, which sets
+  the worst hold paths and the port skew miss (runs, Fourth full pass).
+- The north-west fence (43.5% at floorplan) keeps the highest pin density,
+  and part of it along the north edge stays empty after placement.
 - Two runs of the same stage scripts at 8 threads gave clock-tree databases
   that differ in two cells by up to 0.54 um, and global routes whose setup
   miss before repair differs by 75 ps. Runs repeat closely, not exactly.
