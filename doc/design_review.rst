@@ -177,8 +177,11 @@ the west pin pitch and the pass pins were recomputed and hold.
        global-route parasitics (runs, Repair after global routing). A trial
        fix is recorded there and not adopted; the row stays open.
      - clock-tree slew at every register from ``make check-targets`` at each
-       corner and mode, and the sign-off clocks check; neither has run on
-       the second floorplan
+       corner and mode, and the sign-off clocks check. On the fourth full
+       pass (ECO stage left out) the clocks check found 10 of 18,738 clock
+       pins over 60 ps at TT, worst 87.2 ps on lane 0's result registers,
+       and ``make check-targets`` a tree-buffer input slew of 449 ps at the
+       free registers' leaf (runs, Fourth full pass); the row stays open
    * - R17
      - The plane-store pins face east while the T to X stencil comes from the
        L2 block, so an L-shaped route from (40, 104) to (125, 21) runs
@@ -188,7 +191,7 @@ the west pin pitch and the pass pins were recomputed and hold.
        north of the row or in a channel, and repair runs on global-route
        parasitics.
      - ``make macro-crossings`` at global route and on the final database
-       (no net over a macro)
+       (no net over a macro); none on the fourth full pass's final layout
 
 Two further results need no fix and are stated in the plan:
 

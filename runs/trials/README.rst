@@ -27,3 +27,8 @@ adjustment`` in um), and writes its congestion reports every 10 iterations
 into ``OUT`` (record Routing convergence). ``pin_density.tcl`` writes the
 cell area and connected signal pins of every 10 x 10 um bin of ``DB`` into
 ``OUT``, and ``pin_density_summary.py`` sums such a table up.
+
+``eco_route_markers.tcl`` routes the ECO stage's repaired database
+(``REPAIRED_DB``, the wires of the changed nets removed) for
+``ITERATIONS`` iterations and writes the marker report after each into
+``OUT`` (record Fourth full pass).
