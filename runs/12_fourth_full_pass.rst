@@ -61,9 +61,21 @@ route, then 12,209, 7,425, 3,778, 3,357, 3,223, 2,986, 2,885, 2,668,
 2,586, 2,487, 2,445 and 2,396 after the twelfth iteration, most of them
 shorts on M4 (1,663) and M3 (483), at three to ten minutes an iteration.
 It was stopped there at 19:05. The M4 and M3 shorts fell by only a few
-percent an iteration, so they are likely tied to something that the
-rerouted nets cannot leave, and the marker report of the stage was not
-written before it was stopped; finding them is open.
+percent an iteration.
+
+The stage's log has the cause's first sign: the incremental global route
+of the changed nets ended with ``[WARNING GRT-0115] Global routing finished
+with congestion``, which d160d33 allows there (``-allow_congestion``),
+while the global-route stage had ended with no overflow. A rerun of the
+stage's detailed route on its repaired database
+(``runs/trials/eco_route_markers.tcl``, 8 threads) repeated the stage's
+counts (98,226, then 12,209) and wrote the marker report of the first
+iteration: of its 12,209 markers, 4,441 are shorts on M3 and M4; 1,925 of
+those touch an SRAM macro and 1,301 a supply net, and they gather along
+the macro row's north edge (y 70 to 90 um) and over the staging macros.
+So the rerouted nets were given guides through the macros' obstruction
+and the supply straps, where no detailed route can exist. Keeping the
+ECO's global route free of overflow, with fewer changed nets, is open.
 
 Sign-off with the ECO stage left out
 ------------------------------------

@@ -291,3 +291,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0 markers; DRC and LVS clean
      - 95,034
      - Fourth full pass
+   * - ECO route marker map
+     - d160d33 (ECO repaired database), runs/trials/eco_route_markers.tcl
+     - ECO detailed route, iterations 0 and 1 again
+     - not timed
+     - not timed
+     - not timed
+     - GRT-0115 in the stage
+     - 98,226, then 12,209 (4,441 M3/M4 shorts, 1,925 against an SRAM, 1,301 against a supply net)
+     - not counted
+     - Fourth full pass

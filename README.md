@@ -72,8 +72,11 @@ Closed:
 Open:
 
 - the ECO stage's detailed route (2,396 markers after twelve iterations,
-  mostly shorts on M4 and M3, cause not yet found), and with it every
-  figure after ECO repair and an uninterrupted `make signoff`;
+  mostly shorts on M4 and M3 against the SRAM macros and the supply
+  straps): its incremental global route ended with congestion, which the
+  stage allows, and gave the rerouted nets guides through the macros
+  (runs, Fourth full pass); with it every figure after ECO repair and an
+  uninterrupted `make signoff`;
 - setup at SS: -239.7 ps on 1,219 endpoints before the ECO stage, on paths
   from the sequencer and pack converter in the south-east to the L2 port in
   the north-west, with the launch clock about 40 to 70 ps after the capture
@@ -225,6 +228,9 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   converge (2,396 markers after twelve iterations, mostly M4 and M3
   shorts). Most of its work is slew and capacitance repair (1,225 buffers),
   because that repair runs on placement estimates before global routing.
+  Its incremental global route is allowed to end with congestion, and on
+  the fourth pass it did, which gave rerouted nets guides through the SRAM
+  macros and supply straps that no detailed route can follow.
 - The clock tree is balanced on placement estimates, and on global-route
   parasitics its arrivals grow by 7 to 159 ps, by region: the trunk
   wanders along the north edge of the macro row, and one leaf in the
