@@ -95,6 +95,10 @@ the uninterrupted ``make signoff`` that a release needs.
    PASS scan-sim  PASS xcheck  PASS check-targets  PASS views
    PASS macro-crossings
 
+The ``routing`` and ``rtl`` checks failed only because pending rows of
+the first pass had no miss left under them (the command asks for their
+removal); their own items passed. The ``record`` check failed because
+runs/signoff.csv holds the first pass's figures.
 ``runs/fourth_pass_signoff.txt`` holds every verdict line and failed item.
 Against the first full pass:
 

@@ -37,11 +37,15 @@ the detailed route of its ECO stage did not converge.
   stopped.
 - The same routed database, taken through the final stage, GDS, the views,
   the own scripts and `signoff run` with the ECO stage left out, gives
-  **SIGNOFF FAIL** with 22 checks passed (routing, DRC, LVS, IR drop,
-  power, equivalence to the RTL, gate-level simulation, scan on all 8
-  chains, views, macro crossings among them) and misses in setup, hold,
-  port skew, clock-pin slew, slew and capacitance. These are the figures in
-  the table below. That run is not the uninterrupted `make signoff` that a
+  **SIGNOFF FAIL** with 22 checks passed (DRC, LVS, IR drop, power,
+  equivalence, gate-level simulation, crossings and coverage among them)
+  and every own script passed (scan shift on all 8 chains, views, macro
+  crossings). The `routing` and `rtl` checks failed only on pending rows
+  of the first pass that no longer had a miss under them (zero markers; the
+  netlist proved equal to the RTL), and those rows are now removed. The
+  misses are setup, hold, port skew, clock-pin slew, slew and capacitance,
+  and the `record` check's drift from the first pass's recorded figures.
+  These are the figures in the table below. That run is not the uninterrupted `make signoff` that a
   release needs, and its hold, slew and capacitance are those of the routed
   block before the ECO stage's repair.
 
