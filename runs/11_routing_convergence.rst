@@ -135,8 +135,10 @@ On the old floorplan the derate of the lower layers cuts the initial
 markers by a fifth, but it moves wires, clock wires among them, onto
 longer detours: the worst path's launch clock arrives at 478 to 541 ps
 against a capture at 314 to 435 ps, and hold gets worse by about 100 ps.
-The trial of the third column was stopped in repair once its arrival
-figures were read.
+The trial of the third column ran the same stage with
+``global_route_layers`` in flow/setup.tcl set to 0.25 on M2 and M3 and 0.10
+on M4 to M7, and was stopped in repair once its figures before repair were
+read.
 
 Change
 ------
