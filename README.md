@@ -45,9 +45,9 @@ the detailed route of its ECO stage did not converge.
   netlist proved equal to the RTL), and those rows are now removed. The
   misses are setup, hold, port skew, clock-pin slew, slew and capacitance,
   and the `record` check's drift from the first pass's recorded figures.
-  These are the figures in the table below. That run is not the uninterrupted `make signoff` that a
-  release needs, and its hold, slew and capacitance are those of the routed
-  block before the ECO stage's repair.
+  These are the figures in the table below. That run is not the
+  uninterrupted `make signoff` that a release needs, and its hold, slew and
+  capacitance are those of the routed block before the ECO stage's repair.
 
 Closed:
 
