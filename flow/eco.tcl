@@ -101,8 +101,6 @@ if {$step eq "repair"} {
   # Nets that repair creates or changes keep no extracted parasitics until
   # the extraction after routing, so repair sees them without wire load.
   remove_fillers
-  global_route_layers
-  global_route -start_incremental -congestion_iterations 30 -allow_congestion
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5
 
@@ -117,7 +115,7 @@ if {$step eq "repair"} {
   timing_summary $reports/timing.repair.rpt
 
   # Cells that repair left alone are locked, so only new and resized cells
-  # move and the routing of the rest stays valid.
+  # move and the placement that the extraction timed stays.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -159,57 +157,46 @@ if {$step eq "repair"} {
     }
   }
 
-  set reroute [dict create]
+  set changed [dict create]
   dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-      dict set reroute $name 1
+      dict set changed $name 1
     }
   }
   foreach name [concat $added $resized $moved] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [dict exists $nets_after [$net getName]]} {
-        dict set reroute [$net getName] 1
+        dict set changed [$net getName] 1
       }
     }
   }
 
-  # A pin next to a new or moved cell can lose every access point to the
-  # old wires around it, and the router then stops with DRT-1231 on a net
-  # that was never touched. The nets of the cells that abut a changed cell
-  # are routed again too.
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(0.3 * $dbu)}]
-  set bin [expr {round(0.5 * $dbu)}]
-  set near [dict create]
-  foreach name [concat $added $resized $moved] {
-    set box [[$block findInst $name] getBBox]
-    for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
-      for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
-        dict set near $x,$y 1
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![dict exists $cells_after [$inst getName]]} continue
-    set box [$inst getBBox]
-    if {![dict exists $near [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]]
-        && ![dict exists $near [expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [dict exists $nets_after [$net getName]]} {
-        dict set reroute [$net getName] 1
-      }
-    }
-  }
-
-  foreach name [dict keys $reroute] {
-    set wire [[$block findNet $name] getWire]
+  # ROUTE AGAIN FROM THE START
+  # On the fourth full pass the stage kept the routed wires and routed only
+  # the changed nets and the nets of the cells beside them (23,730 nets),
+  # in guides from an incremental global route over the guides that the
+  # detailed router had saved. That global route ended with congestion
+  # whether the layers kept their adjustments or had none, and the detailed
+  # route of those nets began with 81,163 markers, shorts on M2 to M4 against
+  # the kept wires, the SRAM macros and the supply straps, and stood at 2,396
+  # after twelve iterations (runs, Fourth full pass). The repaired block is
+  # therefore routed again from the start, as at the route stage: every
+  # signal and clock wire is removed, the global route is run in full with
+  # the settings of the global-route stage, and the detailed route starts
+  # from nothing, which on the same block converged in 48 minutes.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-  global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt
+  global_route_layers
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_iter_step 10 -verbose \
+      -congestion_report_file $reports/congestion.rpt
 
   # Fill as at routing
   filler_placement $fill_cells
@@ -223,7 +210,8 @@ if {$step eq "repair"} {
   puts $report "removed instances [llength $removed]"
   puts $report "resized instances [llength $resized]"
   puts $report "moved instances [llength $moved]"
-  puts $report "nets rerouted [dict size $reroute]"
+  puts $report "nets changed [dict size $changed]"
+  puts $report "nets routed again $rerouted (every signal and clock net)"
   puts $report "fill cells removed $fill_before, placed $fill_after"
   puts $report "\nADDED"
   foreach name $added {
@@ -244,40 +232,20 @@ if {$step eq "repair"} {
     lassign [dict get $cells_after $name] master x1 y1
     puts $report [format "%s %.3f um" $name [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
   }
-  puts $report "\nREROUTED NETS"
-  foreach name [lsort [dict keys $reroute]] {
+  puts $report "\nCHANGED NETS"
+  foreach name [lsort [dict keys $changed]] {
     puts $report $name
   }
   close $report
 }
 
-# DETAILED ROUTE OF THE CHANGED NETS
-# Nets that keep their wires are not ripped up in the router's first passes,
-# but every worker still copies the routed nets of its tile, so this step
-# needs as much memory as the full route does.
+# DETAILED ROUTE
+# The whole repaired block, as at the route stage.
 if {$step eq "route"} {
   read_db $out/$design.repaired.odb
   set_thread_count $threads
   set_routing_layers -signal $signal_layers -clock $clock_layers
-
-  # A pin that still has no access point stops the router with DRT-1231.
-  # Its net loses its wires and the route starts again, at most three
-  # times.
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1} message]} {
-      break
-    }
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      error $message
-    }
-    set pin [get_pins $pin_name]
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    puts "Route attempt $attempt stopped at $pin_name, routing [$net getName] again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1
   write_db $out/$design.odb
 }
 
