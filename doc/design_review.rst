@@ -181,7 +181,10 @@ the west pin pitch and the pass pins were recomputed and hold.
        pass (ECO stage left out) the clocks check found 10 of 18,738 clock
        pins over 60 ps at TT, worst 87.2 ps on lane 0's result registers,
        and ``make check-targets`` a tree-buffer input slew of 449 ps at the
-       free registers' leaf (runs, Fourth full pass); the row stays open
+       free registers' leaf (runs, Fourth full pass). On the release run
+       the clocks check found 10 pins over, worst 95.2 ps, and ``make
+       check-targets`` 548.9 ps at leaf 3's input (runs, Release run); the
+       row stays open
    * - R17
      - The plane-store pins face east while the T to X stencil comes from the
        L2 block, so an L-shaped route from (40, 104) to (125, 21) runs
@@ -191,7 +194,8 @@ the west pin pitch and the pass pins were recomputed and hold.
        north of the row or in a channel, and repair runs on global-route
        parasitics.
      - ``make macro-crossings`` at global route and on the final database
-       (no net over a macro); none on the fourth full pass's final layout
+       (no net over a macro); none on the fourth full pass's and the
+       release run's final layouts
 
 Two further results need no fix and are stated in the plan:
 

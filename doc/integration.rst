@@ -9,10 +9,10 @@ the hand-off views below. Port and register behaviour is in the
 ``depth_convert interface`` note, and the floorplan and clocking are in the
 ``depth_convert plan`` (Floorplan, Clocks and crossings, Power and timing).
 
-The block is not signed off yet. Figures marked "fourth pass" come from
-the fourth full pass's routed database, taken to GDS and sign-off with its
-ECO stage left out (README, figures); figures marked "first full pass" come
-from the first floorplan's pass to GDS. The release run replaces both.
+The block is not signed off. Figures marked "release" come from the
+release run of release 1.0, one ``make signoff`` of fbb9422 from a clean
+checkout (README, figures); figures marked "first full pass" come from the
+first floorplan's pass to GDS.
 
 Pins
 ----
@@ -76,8 +76,8 @@ north to south, because ``pass_in`` must face north.
 The pass-through budget is 500 ps on each side, so the output budget of one
 instance and the input budget of the next add up to the whole 1.0 ns cycle.
 Clock skew between two neighbours is taken from the slack that the block
-keeps beyond its budgets (fourth pass: +117.8 ps on ``pass_in`` and
-+287.7 ps on ``pass_out`` at SS).
+keeps beyond its budgets (release: +89.5 ps on ``pass_in`` and +319.9 ps
+on ``pass_out`` at SS).
 
 Clocks
 ------
@@ -171,36 +171,36 @@ Liberty views carry the spread as clock tree path arcs on ``clk`` and
      - ``axi_clk``
    * - mean arrival at the registers
      - SS
-     - 437.3 ps (fourth pass)
-     - 412.2 ps (fourth pass)
+     - 485.1 ps (release)
+     - 436.9 ps (release)
    * -
      - FF
-     - 276.4 ps (fourth pass)
-     - 246.8 ps (fourth pass)
+     - 309.4 ps (release)
+     - 261.4 ps (release)
    * - earliest and latest register
      - SS
-     - 379.2 to 652.0 ps (fourth pass)
-     - 379.9 to 453.8 ps (fourth pass)
+     - 378.4 to 713.1 ps (release)
+     - 378.3 to 453.0 ps (release)
    * -
      - FF
-     - 236.1 to 455.9 ps (fourth pass)
-     - 222.9 to 276.3 ps (fourth pass)
+     - 234.2 to 504.3 ps (release)
+     - 221.9 to 275.1 ps (release)
    * - clock tree path arcs of the Liberty view, shortest to longest
      - SS
-     - 313.1 to 651.7 ps (fourth pass)
-     - 346.5 to 476.7 ps (fourth pass)
+     - 311.8 to 711.6 ps (release)
+     - 344.7 to 475.1 ps (release)
    * -
      - FF
-     - 198.7 to 464.2 ps (fourth pass)
-     - 205.1 to 271.5 ps (fourth pass)
+     - 197.0 to 517.1 ps (release)
+     - 204.0 to 269.7 ps (release)
    * - skew at the port registers
      - SS
-     - 166.0 ps, on ``u_port_reset.reset_out_n`` (fourth pass; limit 50)
-     - 47.0 ps (fourth pass)
+     - 203.6 ps, on ``u_port_reset.reset_out_n`` (release; limit 50)
+     - 47.1 ps (release)
    * -
      - FF
-     - 146.5 ps (fourth pass)
-     - 29.8 ps (fourth pass)
+     - 175.3 ps (release)
+     - 29.8 ps (release)
 
 Resets
 ------
@@ -270,12 +270,12 @@ enable of every clock gate. Chain order is in the final netlist.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``axi_clk``
-     - 363 (fourth pass)
+     - 363 (release)
    * - 1 to 7
      - ``scan_in[7:1]``
      - ``scan_out[7:1]``
      - ``clk``
-     - 18,375 in the seven chains, 2,616 to 2,640 each (fourth pass)
+     - 18,375 in the seven chains, 2,616 to 2,640 each (release)
 
 At the top, 16 instances give 128 chains, and the chip's shift time follows
 the longest chain that the top forms from them.
@@ -287,11 +287,11 @@ The supply pins are the M9 straps: 12 for ``VDD`` and 12 for ``VSS``, each
 1.6 um wide, running the full height at a pitch of 21.6 um. M8 carries the
 block's own straps under them, so the top reaches the block on M9 only.
 
-At the bench's sustained workload the block takes 62.4 mW at TT, of which
-32.9 mW is in the macros (fourth pass), so 16 instances take about
+At the bench's sustained workload the block takes 62.8 mW at TT, of which
+32.9 mW is in the macros (release), so 16 instances take about
 1.0 W. The specification gives the block 3% of 0.7 V, 21 mV, of static
-drop on each rail, measured from its own M9 pins. The fourth pass
-measured 10.1 mV (1.44%) on VSS and 5.6 mV (0.80%) on VDD, fed over its 12
+drop on each rail, measured from its own M9 pins. The release run
+measured 12.4 mV (1.77%) on VSS and 5.7 mV (0.81%) on VDD, fed over its 12
 M9 pins of each rail (first full pass: 9.4 mV, 1.34%). The drops of
 the levels add, so the top's grid from the bumps to these pins must stay
 within what the chip's limit leaves after the block's 21 mV.
@@ -367,16 +367,16 @@ Using the timing models
   drivers.
 * Each output has one clock-to-output table, its latest change, so hold on
   paths from the block's outputs is optimistic through the model (by up to
-  357.9 ps at SS on ``barrier_done_valid`` and 220.1 ps at FF on
-  ``l2_req_valid`` in the fourth pass). The top checks
+  380.0 ps at SS on ``barrier_done_valid`` and 247.2 ps at FF on
+  ``l2_req_valid`` in the release). The top checks
   those paths in flat timing with the block's netlist and SPEF.
 
 Known limits
 ------------
 
-* The block is not signed off. Setup at SS, hold, slew and capacitance,
-  the clock-pin slew and the port skew of ``clk`` missed in the fourth pass
-  (with its ECO repair left out), as the README lists.
+* The block is not signed off. Setup at SS and TT, output setup, hold,
+  slew and capacitance, the clock-pin slew and the port skew of ``clk``
+  missed in the release run, as the README lists.
 * The SRAMs have a typical-only model, so every SRAM timing figure and both
   Liberty views are estimates, and the GDS holds no SRAM layout.
 * The LEF leaves no routing over the block on M1 to M8. Top-level signals

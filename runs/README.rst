@@ -301,3 +301,43 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 98,226, then 12,209 (4,441 M3/M4 shorts, 1,925 against an SRAM, 1,301 against a supply net)
      - not counted
      - Fourth full pass
+   * - ECO trial A: incremental route with no layer adjustment
+     - d160d33's stage with no adjustment, fourth pass's routed database
+     - ECO repair, incremental global route, initial detailed route (stopped at 80%)
+     - not timed
+     - not timed
+     - not timed
+     - GRT-0115 again
+     - 65,968 at 80% of the initial route (69,705 on the fourth pass)
+     - not counted
+     - Release run
+   * - ECO trial B: route again from the start
+     - fbb9422 (stage), fourth pass's routed database
+     - ECO repair, full global route, initial detailed route (stopped in iteration 1)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 51,263 after the initial route
+     - not counted
+     - Release run
+   * - trial L: far leaf copies
+     - fbb9422 with runs/trials/leaf_far_copies.diff, fourth pass's placed database
+     - clock tree, global route and setup repair
+     - -482.2 before repair, -206.6 after
+     - -161,100 before repair, -9,788 after
+     - SS -112.3, FF -119.8 (1,452)
+     - 0
+     - not routed
+     - not counted
+     - Release run
+   * - release run
+     - fbb9422
+     - ``make signoff`` from a clean checkout, uninterrupted, 2 h 59 min
+     - -364.1 (sign-off, SS); -236.4 before the ECO stage
+     - -49,030 (sign-off, SS)
+     - SS -132.0, TT -139.3, FF -144.0 (sign-off)
+     - 0 at the global-route and ECO stages
+     - 0 markers after the route and ECO stages; DRC and LVS clean
+     - 97,158
+     - Release run

@@ -32,3 +32,10 @@ cell area and connected signal pins of every 10 x 10 um bin of ``DB`` into
 (``REPAIRED_DB``, the wires of the changed nets removed) for
 ``ITERATIONS`` iterations and writes the marker report after each into
 ``OUT`` (record Fourth full pass).
+
+``leaf_far_copies.diff`` is the trial change to the leaf split in the record
+Release run (trial L), against flow/regions.tcl of fbb9422: a group of
+sinks more than 30 um from the driver of the net that feeds its leaf joins
+a leaf of its own region and tree within 15 um of its centre, or else its
+copy goes beside that driver. Apply it with ``git apply`` and run the
+clock-tree and global-route stages on a placed database to repeat it.

@@ -8,46 +8,51 @@ on a 1.0 GHz core clock with a 500 MHz AXI4-Lite register port, six SRAM
 macros and a 536-bit pass-through register stage for the texture partition's
 return bus. The chip has 16 instances, one per L2 slice.
 
-![routed depth_convert](runs/routed_fourth.png)
+![routed depth_convert](runs/routed_release.png)
 
-The picture is the final layout of the fourth full pass (d160d33, runs,
-Fourth full pass), taken to GDS with its ECO stage left out: the macro row
-along the south edge from the west core edge with its two channels, the L2
-pins on the west edge north of the row, the north-west fence (L2 port and
-converters) and the north-east fence (register file, lanes, fit) above the
-row, the south-east fence (sequencer, pack converter, plane-store wrappers)
-beside the plane store, and the pass registers on the east edge. Fill and
-decap are left out. The first floorplan's routed layout is in
-runs/routed.png.
+The picture is the final layout of release 1.0 (the release run of
+fbb9422, runs, Release run): the macro row along the south edge from the
+west core edge with its two channels, the L2 pins on the west edge north of
+the row, the north-west fence (L2 port and converters) and the north-east
+fence (register file, lanes, fit) above the row, the south-east fence
+(sequencer, pack converter, plane-store wrappers) beside the plane store,
+and the pass registers on the east edge. Fill and decap are left out. The
+first floorplan's routed layout is in runs/routed.png.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made: no
-`make signoff` of the second floorplan has finished uninterrupted, because
-the detailed route of its ECO stage did not converge.
+**Release 1.0.** The block is **not signed off**: its release run gave
+SIGNOFF FAIL, and timing, clocks, slew and capacitance stand open.
 
-- The fourth full pass (d160d33, `make signoff` from a clean checkout at 8
-  threads) went from synthesis to a routed database with **zero routing
-  markers** in 91 minutes. The wider fences cut the signal pins per area to
-  the first floorplan's level, and detailed routing converged in 48 minutes
-  where the third pass's had 787 markers after 148 (runs, Routing
-  convergence). Its ECO stage repaired the routed block to SS setup -52.4 ps
-  and positive hold on estimates, but the detailed route of the 23,730
-  changed nets stood at 2,396 markers after twelve iterations and was
-  stopped.
-- The same routed database, taken through the final stage, GDS, the views,
-  the own scripts and `signoff run` with the ECO stage left out, gives
-  **SIGNOFF FAIL** with 22 checks passed (DRC, LVS, IR drop, power,
-  equivalence, gate-level simulation, crossings and coverage among them)
-  and every own script passed (scan shift on all 8 chains, views, macro
-  crossings). The `routing` and `rtl` checks failed only on pending rows
-  of the first pass that no longer had a miss under them (zero markers; the
-  netlist proved equal to the RTL), and those rows are now removed. The
-  misses are setup, hold, port skew, clock-pin slew, slew and capacitance,
-  and the `record` check's drift from the first pass's recorded figures.
-  These are the figures in the table below. That run is not the
-  uninterrupted `make signoff` that a release needs, and its hold, slew and
-  capacitance are those of the routed block before the ECO stage's repair.
+Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
+HOME (2 h 59 min; runs, Release run). The commits after fbb9422 change
+records, documents, runs/signoff.csv (written by that run) and the pending
+list only; the flow, RTL, constraints and sign-off configuration are those
+of fbb9422. The hand-off views are that run's, built by its `make signoff`
+from its final database.
+
+- The run's verdict: **SIGNOFF FAIL depth_convert (not signed off): 24
+  passed; failed: slack, record; open: clocks, electrical**. Every own
+  script passed but `check-targets` (placed cells 97,158 against the plan's
+  96,000). `slack` failed on setup at TT, which had no pending row, and
+  `record` on the pending row that the run's own `--record` had made
+  stale. With the pending list renewed to this run's misses, `signoff run`
+  on the same build folder gives **SIGNOFF OPEN** (26 passed; open:
+  slack, clocks, electrical), so every miss is listed with its cause.
+- Closed in this run: detailed routing of the block and of its ECO stage
+  to zero markers, DRC clean beyond the 64,352 stock markers, LVS clean,
+  the netlist proved equal to the RTL, gate-level simulation, scan shift on
+  all 8 chains, no net over a macro, IR drop 1.77% (VSS) and 0.81% (VDD),
+  power 62.8 mW at TT, coverage 100% and 100%, mutants 96.7% and 90%, the
+  views read back.
+- The ECO stage now routes the repaired block again from the start and
+  finishes (47 minutes of detailed routing to zero markers, where routing
+  only the changed nets had 2,396 markers after twelve iterations). But the
+  new route undoes most of the repair that was made on the old wires: SS
+  setup went from -236.4 ps before the stage to -45.3 ps on estimates and
+  -364.1 ps after the new route; hold from -105.0 ps to +5.0 ps and back
+  to -144.0 ps at FF; slew misses fell from 4,936 to 2,149 at SS.
 
 Closed:
 
@@ -61,41 +66,37 @@ Closed:
   edge, a signal blockage on M5 to M7 over every macro, and six exclusive
   fences, the north-west and north-east ones near 43% at floorplan; no
   signal net crosses a macro at global route or in the final layout
-- detailed routing of the second floorplan: zero markers, DRC clean beyond
-  the stock markers and LVS clean in sign-off (fourth pass)
+- detailed routing of the second floorplan and of the ECO stage: zero
+  markers, DRC clean beyond the stock markers and LVS clean in sign-off
 - the netlist proved equal to the RTL in sign-off (synthesis with -keepdc),
   and scan shift passing on all 8 chains, none ending on a synchronizer's
   first stage
 - the clock tree built per region, scan chains stitched again leaf by leaf
   after the tree (2,343 hold cells after the tree, from 7,591)
-- the global-route stage with its repair in 21 minutes, and the flow from
-  synthesis to GDS with the hand-off views and their read-back check (a
-  moved pin and scaled arcs are seen to fail it), built and checked on the
-  fourth pass's final database
+- the flow from synthesis to GDS in one `make signoff`, with the hand-off
+  views and their read-back check (a moved pin and scaled arcs are seen to
+  fail it), the integration notes, and release 1.0
 
-Open:
+Open, with the release run's figures (best routed figure where it differs):
 
-- the ECO stage's detailed route (2,396 markers after twelve iterations,
-  mostly shorts on M4 and M3 against the SRAM macros and the supply
-  straps): its incremental global route ended with congestion, which the
-  stage allows, and gave the rerouted nets guides through the macros
-  (runs, Fourth full pass); with it every figure after ECO repair and an
-  uninterrupted `make signoff`;
-- setup at SS: -239.7 ps on 1,219 endpoints before the ECO stage, on paths
-  from the sequencer and pack converter in the south-east to the L2 port in
-  the north-west, with the launch clock about 40 to 70 ps after the capture
-  clock; TT and FF setup pass;
-- output setup at SS: -68.2 ps on 29 `l2_wr_data` outputs;
-- hold before the ECO stage: -52.0 ps at SS, -80.7 ps at TT, -100.0 ps at
-  FF, mostly scan hops into registers on the free registers' leaf, whose
-  input slew is 449 ps;
-- port skew of clk: 166 ps against 50 on `u_port_reset.reset_out_n`, on
-  that same leaf; clock-pin slew at TT: 87.2 ps against 60 on 10 pins;
-- slew and capacitance: 4,882 and 177 pins at SS before the ECO stage,
-  because slew is repaired on placement estimates before global routing;
+- setup at SS: -364.1 ps on 742 endpoints (best routed -236.4 ps, the
+  same run before its ECO stage); the sequencer's track counter in the
+  south-east, launched at 498 ps, to the staging address registers and the
+  L2 port's credits, captured at 418 to 420 ps; at TT -106.8 ps on 7
+  endpoints; FF passes (+30.9 ps);
+- output setup at SS: -77.1 ps on 32 outputs, from
+  `u_port_reset.reset_out_n` to `l2_wr_strb`;
+- hold: -132.0, -139.3 and -144.0 ps at SS, TT and FF, in func and shift;
+  the swizzle's token hops in the north-west, captured about 200 ps after
+  launch at FF;
+- port skew of clk: 204 ps at SS against 50, on `u_port_reset.reset_out_n`;
+  clock-pin slew at TT: 95.2 ps against 60 on 10 pins; clk skew 334.7 ps at
+  SS: the net that feeds leaf 3 and its copies (`clknet_4_0__leaf_clk_regs`)
+  reaches across the block and has 549 ps of slew;
+- slew and capacitance: 2,149 and 33 pins at SS;
+- placed cells: 97,158 against the plan's budget of 96,000;
 - setup at global route: -164.7 ps after repair against the goal of
-  -50 ps;
-- release 1.0.
+  -50 ps.
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
@@ -106,36 +107,34 @@ failing test, written in its commit.
 
 Figures come from two runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
-sign-off). The fourth full pass ran d160d33 from a clean checkout; its
-column holds the sign-off command's figures of its routed database with
-the ECO stage left out, unless a stage is named (runs, Fourth full pass).
-The commits after d160d33 change records, documents and the pending list
-only.
+sign-off). The release run ran fbb9422 from a clean checkout; its column
+holds the sign-off command's figures, or the named own script's (runs,
+Release run).
 
-| Target | Limit | First full pass (7bdab58) | Fourth full pass (d160d33), ECO stage left out |
+| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) |
 |---|---|---|---|
-| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -239.7 ps, 1,219 endpoints; -164.7 ps at global route after repair |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | +19.8 ps and +85.3 ps |
-| output setup at SS | 0 ps | met | -68.2 ps on 29 outputs |
-| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -52.0, -80.7 and -100.0 ps (func and shift), before ECO repair |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 166 ps at SS on 11 registers |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 87.2 ps on 10 pins |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 4,882 slew and 177 capacitance misses at SS, before ECO repair |
+| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair |
+| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps |
+| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs |
+| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) |
+| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers |
+| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins |
+| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS |
 | nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) |
-| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree |
+| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage |
 | expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 |
 | texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 |
 | re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) |
-| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 95,034 (86,819 at synthesis) |
-| SLVT share | at most 28% | 2.60% | 3.33% |
+| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` |
+| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` |
 | starting utilization | 48% | 48.00% | 48.06% |
 | outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +117.8 ps in, +287.7 ps out |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out |
 | exceptions on register-file paths | none | none | none |
 | routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only |
 | routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,899 stock markers, LVS clean |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.44% (10.1 mV, VSS) and 0.80% (VDD) at 62.4 mW |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean |
+| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW |
 | RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% |
 | netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal |
@@ -184,20 +183,20 @@ and six more seeds at each, on the RTL alone, in two to three minutes at 4
 threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
 `reset_load_both` and `reset_random` on the RTL in about 80 s.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (about three
-and a half hours at 8 threads on the first floorplan; on the second,
-synthesis to a routed database takes about 90 minutes, and the ECO stage's
-detailed route has not yet finished) and runs `signoff run
-signoff/depth_convert.toml` beside the own scripts, about 35 minutes at 6
-threads: `make scan-sim` (every chain shifted in Verilator on the
-final netlist), `make xcheck` (no control output unknown after reset, in
-Icarus), `make check-targets` (SLVT share, utilization and outline, placed
-cells, pass stage, exceptions on register-file paths, routing layers, clock
-arrivals, skew, SRAM lead and clock-tree slew, one session per mode and
-corner), `make views` (every view read back against the final database)
-and `make macro-crossings` on the final database. It fails unless the command
-says SIGNOFF PASS and every script passes. `make scan-sim-broken` shows that
-a cut scan input and a tied scan enable both fail the simulation, and `make
+`make signoff` rebuilds everything from a clean checkout to GDS and runs
+`signoff run signoff/depth_convert.toml` beside the own scripts: 2 h 59 min
+at 8 threads on the release run (synthesis to a routed database 81 minutes,
+the ECO stage 65 minutes, the final stage, GDS and sign-off 33 minutes),
+about 21 GB at its peak in detailed routing. The own scripts are `make
+scan-sim` (every chain shifted in Verilator on the final netlist), `make
+xcheck` (no control output unknown after reset, in Icarus), `make
+check-targets` (SLVT share, utilization and outline, placed cells, pass
+stage, exceptions on register-file paths, routing layers, clock arrivals,
+skew, SRAM lead and clock-tree slew, one session per mode and corner), `make
+views` (every view read back against the final database) and `make
+macro-crossings` on the final database. It fails unless the command says
+SIGNOFF PASS and every script passes. `make scan-sim-broken` shows that a
+cut scan input and a tied scan enable both fail the simulation, and `make
 check-views-broken` that a moved LEF pin and scaled Liberty arcs fail the
 view check. `make macro-crossings CROSSINGS_DB=...` counts the nets over the
 macros on any placed, globally routed or routed database.
@@ -226,15 +225,19 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
 - Nets between the sequencer and the bank wrappers, and between the two
   channels, must run north through the channel mouths and back down, about
   50 um more than their half-perimeter.
-- The ECO stage re-runs the detailed router on the whole block, which takes
-  as much memory as the route stage (about 21 GB at 8 threads). On the
-  fourth pass it rerouted 23,730 nets after 2,106 added cells and did not
-  converge (2,396 markers after twelve iterations, mostly M4 and M3
-  shorts). Most of its work is slew and capacitance repair (1,225 buffers),
-  because that repair runs on placement estimates before global routing.
-  Its incremental global route is allowed to end with congestion, and on
-  the fourth pass it did, which gave rerouted nets guides through the SRAM
-  macros and supply straps that no detailed route can follow.
+- The ECO stage repairs on the routed block's extraction and then routes
+  the whole block again from the start (global route and detailed route,
+  clock nets included), about 65 minutes and 21 GB at 8 threads. Routing
+  only the changed nets among the kept wires did not converge on the fourth
+  pass (runs, Fourth full pass). The new route runs differently from the
+  one the repair was made on, so on the release run setup fell from -45.3
+  ps on estimates to -364.1 ps and hold from +5.0 ps to -144.0 ps after it,
+  while slew misses halved (runs, Release run). Most of its added cells are
+  slew buffers (1,220 of 2,124), because slew is repaired on placement
+  estimates before global routing, and those underestimate the routed wire
+  of the long nets: on the fourth pass 12 slew misses on estimates became
+  4,936 on extraction, mostly nets of 60 to 150 um driven by x1 flops and
+  buffers.
 - The clock tree is balanced on placement estimates, and on global-route
   parasitics its arrivals grow by 7 to 159 ps, by region: the trunk
   wanders along the north edge of the macro row, and one leaf in the
@@ -242,19 +245,28 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   (runs, Repair after global routing). Launch in the south-east then comes
   about 95 ps after capture in the north-west, which sets the worst setup
   paths, from the sequencer to the L2 port and the swizzle. On the fourth
-  pass's final layout the gap was 40 to 70 ps on the worst paths.
+  pass's final layout the gap was 40 to 70 ps on the worst paths, on the
+  release run's about 80 ps.
 - Hold is not repaired after global routing, because the resizer reroutes
   the whole grid after each hold buffer there; the tree and ECO stages
   repair it.
-- The free registers (reset stages and others outside the fences) hang on
-  one leaf, clkbuf_leaf_3_clk_regs_free, whose input slew is 449 ps; its
-  flops are clocked up to 190 ps after their scan predecessors, which sets
-  the worst hold paths and the port skew miss (runs, Fourth full pass).
+- The leaf split copies a leaf buffer whose sinks lie in two regions and
+  feeds each copy from the leaf's input net. Two copies of leaf 3 lie 78 and
+  96 um from the driver of that net (`clknet_4_0__leaf_clk_regs`), which so
+  reaches across the block: 449 ps of slew at the copies' input on the
+  fourth pass, 549 ps on the release run. The free registers' copy clocks
+  `u_port_reset.reset_out_n` up to 657 ps at SS, which sets the port skew
+  miss and output setup to `l2_wr_strb`. A trial that joined such groups to
+  a near leaf or put their copy beside the driver gave a worse global route
+  (runs, Release run, trial L) and was not taken.
 - The north-west fence (43.5% at floorplan) keeps the highest pin density,
   and part of it along the north edge stays empty after placement.
 - Two runs of the same stage scripts at 8 threads gave clock-tree databases
   that differ in two cells by up to 0.54 um, and global routes whose setup
-  miss before repair differs by 75 ps. Runs repeat closely, not exactly.
+  miss before repair differs by 75 ps. The release run repeated the fourth
+  pass's tree and global-route figures exactly, and its detailed route came
+  out close but not equal (49,096 markers after the initial route against
+  49,369). Runs repeat closely, not exactly.
 - Three mutants survive the bench. Their arguments, from the RTL:
   - Mutant 19, the plane store's enable stuck at 1 in one half: the half
     then reads its read address in every cycle without a write. A read has
