@@ -671,10 +671,11 @@ keeps a setup margin, so that a hold cell does not undo setup:
   hold buffer on those parasitics;
 * ECO on the routed block: slew and capacitance, setup with a 5 ps margin,
   then hold with a 5 ps hold margin and a 5 ps setup margin, on extracted
-  parasitics; the repaired block is then routed again from the start (full
-  global route and detailed route), because routing only the changed nets
-  and their neighbours in the kept wires did not converge on the fourth
-  full pass.
+  parasitics; the repaired block's signal nets are then routed again from
+  the start (full global route and detailed route) around the kept clock
+  wires, because routing only the changed nets and their neighbours in the
+  kept wires did not converge on the fourth full pass, and routing the
+  clock again moved the arrivals that hold was repaired on.
 
 The 5 ps of hold left inside the block is for the top, which times the
 block flat with its neighbours and can read hold a few picoseconds worse

@@ -182,12 +182,16 @@ if {$step eq "repair"} {
   # the kept wires, the SRAM macros and the supply straps, and stood at 2,396
   # after twelve iterations (runs, Fourth full pass). The repaired block is
   # therefore routed again from the start, as at the route stage: every
-  # signal and clock wire is removed, the global route is run in full with
-  # the settings of the global-route stage, and the detailed route starts
-  # from nothing, which on the same block converged in 48 minutes.
+  # signal wire is removed, the global route is run in full with the
+  # settings of the global-route stage, and the detailed route starts from
+  # the clock wires alone. The clock nets keep their wires, since repair
+  # does not touch them and the timing it repaired rests on them: with the
+  # clock routed again too, the release run's hold went from +5.0 ps on
+  # estimates to -144.0 ps at FF after the route; with the clock wires kept
+  # (trial C on the same database) to -13.9 ps (runs, Release run).
   set rerouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -211,7 +215,7 @@ if {$step eq "repair"} {
   puts $report "resized instances [llength $resized]"
   puts $report "moved instances [llength $moved]"
   puts $report "nets changed [dict size $changed]"
-  puts $report "nets routed again $rerouted (every signal and clock net)"
+  puts $report "nets routed again $rerouted (every signal net; clock nets keep their wires)"
   puts $report "fill cells removed $fill_before, placed $fill_after"
   puts $report "\nADDED"
   foreach name $added {

@@ -133,9 +133,51 @@ north-west, launched at 264 ps and captured at 470 to 479 ps at FF.
 ``runs/release_paths.txt`` lists the five worst of each.
 
 What would keep the repair: route the repaired block with the clock wires
-kept, so the tree that was timed stays, and give the far copies of leaf 3
-a short feed (trial L below was a first attempt); or repeat the repair on
-the new route's extraction, at about 65 minutes a round.
+kept, so the tree that was timed stays (trial C below, now the stage's
+way), and give the far copies of leaf 3 a short feed (trial L below was a
+first attempt); or repeat the repair on the new route's extraction, at
+about 65 minutes a round.
+
+Trial C: clock wires kept
+-------------------------
+
+After the release run, the stage of fbb9422 with one change, the clock
+nets' wires kept when the signal wires are removed, ran on this run's
+routed database and extraction at 6 threads. Repair was the release
+run's, figure for figure. The full global route of the signal nets ended
+without overflow (1,511,246 um), and the detailed route around the kept
+clock wires converged faster: 51,907 markers after the initial route, then
+6,248, 3,684, 453, 141, 79, 62, 61, 12, 12, 7, 7 and 0, in 57 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted after the ECO route
+     - release run (clock routed again)
+     - trial C (clock wires kept)
+   * - SS setup
+     - -364.1 ps, 758 endpoints, TNS -49,200 ps
+     - -288.6 ps, 476 endpoints, TNS -20,486 ps
+   * - SS hold
+     - -132.0 ps, 19 endpoints
+     - +14.4 ps
+   * - FF setup
+     - +30.9 ps
+     - +123.0 ps
+   * - FF hold
+     - -144.0 ps, 346 endpoints
+     - -13.9 ps, 7 endpoints
+   * - slew and capacitance violators at SS
+     - 2,197 and 36
+     - 2,035 and 41
+
+Hold comes back to within 14 ps of its repair, so the clock's new route
+was what undid it. Setup still falls from -45.3 ps on estimates to -288.6
+ps: the worst path is the sequencer's track counter to the L2 port's
+credits, launched at 481 ps and captured at 410 ps, and the new signal
+route of its data path is longer than the one it was repaired on. The
+change is committed after the release (the flow of release 1.0 is
+fbb9422's); it has not been through ``make signoff``.
 
 Trial L: far leaf copies
 ------------------------

@@ -341,3 +341,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0 markers after the route and ECO stages; DRC and LVS clean
      - 97,158
      - Release run
+   * - ECO trial C: clock wires kept
+     - fbb9422 with the clock wires kept (taken after the release), release run's routed database
+     - ECO repair, full global route of the signal nets, detailed route, extraction
+     - -288.6 (SS, extracted)
+     - -20,486 (SS, extracted)
+     - SS +14.4, FF -13.9 (7)
+     - 0
+     - 0 after 12 iterations
+     - 97,158
+     - Release run

@@ -21,15 +21,18 @@ first floorplan's routed layout is in runs/routed.png.
 
 ## Status
 
-**Release 1.0.** The block is **not signed off**: its release run gave
-SIGNOFF FAIL, and timing, clocks, slew and capacitance stand open.
+**Release 1.0** is commit b23f704 (tag v1.0). The block is **not signed
+off**: its release run gave SIGNOFF FAIL, and timing, clocks, slew and
+capacitance stand open. After it, the ECO stage keeps the clock wires when
+it routes the block again (runs, Release run, trial C); that change has not
+been through `make signoff`.
 
 Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
-HOME (2 h 59 min; runs, Release run). The commits after fbb9422 change
-records, documents, runs/signoff.csv (written by that run) and the pending
-list only; the flow, RTL, constraints and sign-off configuration are those
-of fbb9422. The hand-off views are that run's, built by its `make signoff`
+HOME (2 h 59 min; runs, Release run). The commits from fbb9422 to the
+release commit change records, documents, runs/signoff.csv (written by that
+run) and the pending list only; the flow, RTL, constraints and sign-off
+configuration of release 1.0 are those of fbb9422. The hand-off views are that run's, built by its `make signoff`
 from its final database.
 
 - The run's verdict: **SIGNOFF FAIL depth_convert (not signed off): 24
@@ -176,7 +179,7 @@ It installs pytest and runs `make ci`: the model's unit tests, `signoff run
 --only lock,design,bench,coverage,mutants` (coverage must reach 90% of lines
 and branches), `make lanes` and `make reset-sweep`, the flow through global
 placement with its checks (`make ci-place`), and `signoff run --early` on the
-placed database. It takes about 14 minutes (846 s at d160d33).
+placed database. It takes about 14 minutes (813 s at b23f704).
 
 `make lanes` builds the testbench at LANES 4 and 8 and runs the sign-off runs
 and six more seeds at each, on the RTL alone, in two to three minutes at 4
@@ -226,13 +229,16 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   channels, must run north through the channel mouths and back down, about
   50 um more than their half-perimeter.
 - The ECO stage repairs on the routed block's extraction and then routes
-  the whole block again from the start (global route and detailed route,
-  clock nets included), about 65 minutes and 21 GB at 8 threads. Routing
-  only the changed nets among the kept wires did not converge on the fourth
-  pass (runs, Fourth full pass). The new route runs differently from the
-  one the repair was made on, so on the release run setup fell from -45.3
-  ps on estimates to -364.1 ps and hold from +5.0 ps to -144.0 ps after it,
-  while slew misses halved (runs, Release run). Most of its added cells are
+  the whole block again from the start, about 65 minutes and 21 GB at 8
+  threads. Routing only the changed nets among the kept wires did not
+  converge on the fourth pass (runs, Fourth full pass). In the release run
+  the clock nets were routed again too, and the new route runs differently
+  from the one the repair was made on: setup fell from -45.3 ps on
+  estimates to -364.1 ps and hold from +5.0 ps to -144.0 ps after it, while
+  slew misses halved (runs, Release run). With the clock wires kept, as the
+  stage now does, the same repair came out at -288.6 ps of setup and
+  -13.9 ps of hold (trial C); setup still falls because the signal route
+  differs. Most of its added cells are
   slew buffers (1,220 of 2,124), because slew is repaired on placement
   estimates before global routing, and those underestimate the routed wire
   of the long nets: on the fourth pass 12 slew misses on estimates became
