@@ -244,7 +244,7 @@ if {$step eq "repair"} {
 }
 
 # DETAILED ROUTE
-# The whole repaired block, as at the route stage.
+# Every signal net of the repaired block, around the kept clock wires.
 if {$step eq "route"} {
   read_db $out/$design.repaired.odb
   set_thread_count $threads
