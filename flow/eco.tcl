@@ -178,9 +178,9 @@ if {$step eq "repair"} {
   # in guides from an incremental global route over the guides that the
   # detailed router had saved. That global route ended with congestion
   # whether the layers kept their adjustments or had none, and the detailed
-  # route of those nets began with 81,163 markers, shorts on M2 to M4 against
-  # the kept wires, the SRAM macros and the supply straps, and stood at 2,396
-  # after twelve iterations (runs, Fourth full pass). The repaired block is
+  # route of those nets began with 98,226 markers, most of them shorts on M2
+  # to M4, many against the SRAM macros and the supply straps, and stood at
+  # 2,396 after twelve iterations (runs, Fourth full pass). The repaired block is
   # therefore routed again from the start, as at the route stage: every
   # signal wire is removed, the global route is run in full with the
   # settings of the global-route stage, and the detailed route starts from

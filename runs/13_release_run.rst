@@ -50,7 +50,7 @@ ECO stage: routed again from the start
 On the fourth pass the ECO stage kept the routed wires and routed only the
 changed nets and the nets of the cells beside them, 23,730 nets, in guides
 from an incremental global route that read the guides saved by the
-detailed router. Its detailed route began with 81,163 markers and did not
+detailed router. Its detailed route began with 98,226 markers and did not
 converge (runs, Fourth full pass). Two trials on the fourth pass's routed
 database, each with the fourth pass's extracted parasitics, judged the two
 ways on from there:
