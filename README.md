@@ -21,7 +21,7 @@ first floorplan's routed layout is in runs/routed.png.
 
 ## Status
 
-**Release 1.0** is commit b23f704 (tag v1.0). The block is **not signed
+**Release 1.0** is commit b23f704. The block is **not signed
 off**: its release run gave SIGNOFF FAIL, and timing, clocks, slew and
 capacitance stand open. After it, the ECO stage keeps the clock wires when
 it routes the block again (runs, Release run, trial C); that change has not
