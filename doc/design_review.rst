@@ -183,8 +183,12 @@ the west pin pitch and the pass pins were recomputed and hold.
        and ``make check-targets`` a tree-buffer input slew of 449 ps at the
        free registers' leaf (runs, Fourth full pass). On the release run
        the clocks check found 10 pins over, worst 95.2 ps, and ``make
-       check-targets`` 548.9 ps at leaf 3's input (runs, Release run); the
-       row stays open
+       check-targets`` 548.9 ps at leaf 3's input (runs, Release run). On
+       the sign-off run of 537c2bd, with the clock wires kept through the
+       ECO stage, 10 pins were over, worst 91.2 ps, and leaf 3's feed had
+       469.3 ps; a trial with repeaters for far clock loads brought that
+       feed to 90 ps but made setup worse (runs, Sign-off run with the
+       clock wires kept, trial F); the row stays open
    * - R17
      - The plane-store pins face east while the T to X stencil comes from the
        L2 block, so an L-shaped route from (40, 104) to (125, 21) runs
@@ -194,8 +198,8 @@ the west pin pitch and the pass pins were recomputed and hold.
        north of the row or in a channel, and repair runs on global-route
        parasitics.
      - ``make macro-crossings`` at global route and on the final database
-       (no net over a macro); none on the fourth full pass's and the
-       release run's final layouts
+       (no net over a macro); none on the final layouts of the fourth full
+       pass, the release run and the sign-off run of 537c2bd
 
 Two further results need no fix and are stated in the plan:
 

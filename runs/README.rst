@@ -351,3 +351,33 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0 after 12 iterations
      - 97,158
      - Release run
+   * - sign-off run with the clock wires kept
+     - 537c2bd
+     - ``make signoff`` from a clean checkout, uninterrupted, 3 h 13 min
+     - -288.6 (sign-off, SS); -236.4 before the ECO stage
+     - -20,460 (sign-off, SS)
+     - SS met, TT met, FF -20.4 in func; shift -8.3, -4.8, -20.4 (sign-off)
+     - 0 at the global-route and ECO stages
+     - 0 markers after the route and ECO stages; DRC and LVS clean
+     - 97,158
+     - Sign-off run with the clock wires kept
+   * - ECO trial D: unchanged signal wires kept
+     - 537c2bd with runs/trials/eco_keep_unchanged.diff, release run's routed database
+     - ECO repair, global route of the changed nets, detailed route (stopped by DRT-1231 in iteration 2)
+     - not timed
+     - not timed
+     - not timed
+     - 57 overflowed tracks
+     - 50,362 after the initial route, 2,385 after iteration 1
+     - not counted
+     - Sign-off run with the clock wires kept
+   * - trial F: repeaters for far clock loads
+     - 537c2bd with runs/trials/clock_far_loads.diff (reach 55 um), release run's placed database
+     - clock tree, global route and repair, detailed route, extraction
+     - -247.5 at global route after repair; -307.3 routed (extracted)
+     - -14,113 at global route; -117,291 routed (extracted)
+     - routed SS -32.3, FF -33.1 (461)
+     - 0
+     - 0 after 10 iterations
+     - not counted
+     - Sign-off run with the clock wires kept

@@ -9,10 +9,10 @@ depth_convert,core_area_um2,42701.2
 depth_convert,die_area_um2,44542
 depth_convert,excepted_endpoints,0
 depth_convert,exceptions,1
-depth_convert,hold_slack_ns,-0.143975
+depth_convert,hold_slack_ns,-0.020364
 depth_convert,period_ns,1
-depth_convert,power_mw,62.8488
-depth_convert,setup_slack_ns,-0.364093
+depth_convert,power_mw,62.7225
+depth_convert,setup_slack_ns,-0.288625
 depth_convert,synth_cells,86819
 depth_convert,timed_endpoints,97404
-depth_convert,wire_length_um,1.36301e+06
+depth_convert,wire_length_um,1.36077e+06

@@ -39,3 +39,27 @@ sinks more than 30 um from the driver of the net that feeds its leaf joins
 a leaf of its own region and tree within 15 um of its centre, or else its
 copy goes beside that driver. Apply it with ``git apply`` and run the
 clock-tree and global-route stages on a placed database to repeat it.
+
+``endpoint_groups.tcl`` reads a routed database (``DB``) with its
+extraction (``SPEF``), groups the failing SS setup endpoints by the
+top-level units of their start and end points, prints each group's count,
+worst slack and largest cell count on a path, and writes one line per
+endpoint into ``OUT`` (record Sign-off run with the clock wires kept).
+``clock_net_slew.tcl`` writes, for every clock net of such a database, the
+worst slew at its loads at SS, the distance from its driver to its farthest
+load and its load count. ``wire_layers.py`` prints the routed length of
+named nets (``NETS``) by layer and their via count; run it with
+``openroad -python``.
+
+``eco_keep_unchanged.diff`` is trial D of that record, against
+flow/eco.tcl of 537c2bd: with ``ECO_KEEP_UNCHANGED`` set, the ECO stage
+removes the wires of the changed nets only and keeps those of every other
+signal net. Apply it with ``git apply`` and run the stage's ``repair`` and
+``route`` steps (``ECO_STEP``) on a routed database with its extraction.
+
+``clock_far_loads.diff`` is trial F of that record, against flow/clock.tcl
+of 537c2bd: with ``CTS_FAR_REACH`` set to a distance in um, the tree stage
+groups the loads of every clock net that lie farther than that from the
+net's driver and puts a BUFx12 repeater halfway between the driver and
+each group's centre, once after the leaf split and once after the SRAM
+taps. The trial ran with 55 um.

@@ -24,8 +24,17 @@ first floorplan's routed layout is in runs/routed.png.
 **Release 1.0** is commit b23f704. The block is **not signed
 off**: its release run gave SIGNOFF FAIL, and timing, clocks, slew and
 capacitance stand open. After it, the ECO stage keeps the clock wires when
-it routes the block again (runs, Release run, trial C); that change has not
-been through `make signoff`.
+it routes the block again (537c2bd). An uninterrupted `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` of 537c2bd from a clean checkout with
+an empty HOME (3 h 13 min; runs, Sign-off run with the clock wires kept)
+gave **SIGNOFF FAIL depth_convert (not signed off): 24 passed; failed:
+slack; open: clocks, electrical**, failing only on two pending rows (hold
+at SS and TT in func) that no longer had a miss under them. It is not a
+release; its figures are in the table's last column, runs/signoff.csv is
+its record, and the pending list is renewed to its misses: with it,
+`signoff run` on the same build folder gives **SIGNOFF OPEN** (25 passed;
+open: slack, clocks, electrical). Every own script passed but
+`check-targets` (placed cells).
 
 Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
@@ -80,23 +89,31 @@ Closed:
   views and their read-back check (a moved pin and scaled arcs are seen to
   fail it), the integration notes, and release 1.0
 
-Open, with the release run's figures (best routed figure where it differs):
+Open, with the figures of the sign-off run of 537c2bd (best routed figure
+where it differs):
 
-- setup at SS: -364.1 ps on 742 endpoints (best routed -236.4 ps, the
+- setup at SS: -288.6 ps on 469 endpoints (best routed -236.4 ps, the
   same run before its ECO stage); the sequencer's track counter in the
-  south-east, launched at 498 ps, to the staging address registers and the
-  L2 port's credits, captured at 418 to 420 ps; at TT -106.8 ps on 7
-  endpoints; FF passes (+30.9 ps);
-- output setup at SS: -77.1 ps on 32 outputs, from
-  `u_port_reset.reset_out_n` to `l2_wr_strb`;
-- hold: -132.0, -139.3 and -144.0 ps at SS, TT and FF, in func and shift;
-  the swizzle's token hops in the north-west, captured about 200 ps after
-  launch at FF;
-- port skew of clk: 204 ps at SS against 50, on `u_port_reset.reset_out_n`;
-  clock-pin slew at TT: 95.2 ps against 60 on 10 pins; clk skew 334.7 ps at
+  south-east, launched at 481 ps, through 19 gates to the L2 port's
+  credits, captured at 410 ps; the failing paths hold 7 to 28 cells, the
+  deepest from the sequencer to the north-west and the staging registers,
+  and the largest groups run from the staging registers to the L2 port
+  (97 endpoints) and within lane 1 (109); at TT
+  -23.0 ps on 1 endpoint; FF passes;
+- output setup at SS: -49.0 ps on 14 outputs, from
+  `u_port_reset.reset_out_n` to `l2_req_valid`;
+- hold: met in func at SS and TT; -20.4 ps at FF (9 endpoints: `rst_n` to
+  `u_port_reset.reset_out_n`, and the swizzle's token hops at -13.9 ps);
+  in shift -8.3, -4.8 and -20.4 ps at SS, TT and FF (`scan_en` to the pass
+  registers);
+- port skew of clk: 173 ps at SS against 50, on `u_port_reset.reset_out_n`;
+  clock-pin slew at TT: 91.2 ps against 60 on 10 pins; clk skew 282.6 ps at
   SS: the net that feeds leaf 3 and its copies (`clknet_4_0__leaf_clk_regs`)
-  reaches across the block and has 549 ps of slew;
-- slew and capacitance: 2,149 and 33 pins at SS;
+  runs 288 um and has 469 ps of slew; every clock net with more than 80 ps
+  of slew has loads 68 to 110 um from its driver. Repeaters for such loads
+  (trial F) cut that net to 90 ps and the port register's lateness from 180
+  to 73 ps, but made setup worse and were not taken;
+- slew and capacitance: 2,006 and 39 pins at SS;
 - placed cells: 97,158 against the plan's budget of 96,000;
 - setup at global route: -164.7 ps after repair against the goal of
   -50 ps.
@@ -108,41 +125,42 @@ holds that outline as fixed, and the sign-off configuration holds it as
 goals. Any later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-Figures come from two runs. The first full pass ran the stage scripts of
+Figures come from three runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
-sign-off). The release run ran fbb9422 from a clean checkout; its column
-holds the sign-off command's figures, or the named own script's (runs,
-Release run).
+sign-off). The release run ran fbb9422 from a clean checkout (runs,
+Release run), and the sign-off run of 537c2bd, whose flow is HEAD's, did the same
+(runs, Sign-off run with the clock wires kept); their columns hold the
+sign-off command's figures, or the named own script's.
 
-| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) |
-|---|---|---|---|
-| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps |
-| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs |
-| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS |
-| nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) |
-| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage |
-| expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 |
-| texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 |
-| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) |
-| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` |
-| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` |
-| starting utilization | 48% | 48.00% | 48.06% |
-| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out |
-| exceptions on register-file paths | none | none | none |
-| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only |
-| routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW |
-| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% |
-| netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal |
-| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | 8 of 8 chains |
-| no control output unknown after reset | none | none | none (`make xcheck`) |
+| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) | Sign-off run (537c2bd) |
+|---|---|---|---|---|
+| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair | -288.6 ps, 469 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair |
+| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps | -23.0 ps (1 endpoint) and met |
+| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs | -49.0 ps on 14 outputs |
+| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) | func: met, met and -20.4 ps; shift: -8.3, -4.8 and -20.4 ps |
+| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers | 173 ps at SS on 8 registers |
+| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins | 91.2 ps on 10 pins |
+| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS | 2,006 slew and 39 capacitance misses at SS |
+| nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) |
+| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage | 2,343 after the tree, 902 more in the ECO stage |
+| expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 | 8 |
+| texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 | 10 |
+| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) | 13 |
+| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` | 97,158 (86,819 at synthesis), `make check-targets` |
+| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` | 4.67%, `make check-targets` |
+| starting utilization | 48% | 48.00% | 48.06% | 48.06% |
+| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same | the same |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out | 536 of 536 in the band, +112.2 ps in, +290.5 ps out |
+| exceptions on register-file paths | none | none | none | none |
+| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only |
+| routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers | 0 markers |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean | DRC clean beyond the 60,060 stock markers of the windows run, LVS clean |
+| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW | 1.46% (10.2 mV, VSS) and 0.81% (VDD) at 62.7 mW |
+| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% | 96.7%, 90% |
+| netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal | proved equal |
+| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | 8 of 8 chains | 8 of 8 chains |
+| no control output unknown after reset | none | none | none (`make xcheck`) | none (`make xcheck`) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -156,7 +174,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | tests/cases/ | bench cases written by `model/gen_cases.py` |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Tcl flow: setup, synthesis, scan, floorplan and fences, power grid, placement, clock tree, routing, ECO, final stage, views, checks |
-| scripts/ | GDS writer, layout picture, floorplan check, macro-crossing count, bench runs at other lane counts, scan shift simulation, reset check, target and view summaries |
+| scripts/ | GDS writer, layout picture, floorplan check, macro-crossing count, bench runs at other lane counts, scan shift simulation, reset check, target and view summaries, path and verdict excerpts for runs/ |
 | signoff/ | sign-off configuration, the specification's limits, pending list |
 | doc/ | plan (the specification), interface, review table, integration notes |
 | runs/ | table of runs and a record of each |
@@ -190,7 +208,8 @@ threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
 `signoff run signoff/depth_convert.toml` beside the own scripts: 2 h 59 min
 at 8 threads on the release run (synthesis to a routed database 81 minutes,
 the ECO stage 65 minutes, the final stage, GDS and sign-off 33 minutes),
-about 21 GB at its peak in detailed routing. The own scripts are `make
+3 h 13 min on the sign-off run of 537c2bd, about 21 GB at its peak in
+detailed routing. The own scripts are `make
 scan-sim` (every chain shifted in Verilator on the final netlist), `make
 xcheck` (no control output unknown after reset, in Icarus), `make
 check-targets` (SLVT share, utilization and outline, placed cells, pass
@@ -237,8 +256,12 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   estimates to -364.1 ps and hold from +5.0 ps to -144.0 ps after it, while
   slew misses halved (runs, Release run). With the clock wires kept, as the
   stage now does, the same repair came out at -288.6 ps of setup and
-  -13.9 ps of hold (trial C); setup still falls because the signal route
-  differs. Most of its added cells are
+  -13.9 ps of hold (trial C, and the sign-off run of 537c2bd figure for
+  figure); setup still falls because the signal route differs. Keeping the
+  unchanged signal wires as well stopped the detailed router in its second
+  iteration with DRT-1231, a pin of a kept net without an access point
+  (runs, Sign-off run with the clock wires kept, trial D). Most of its
+  added cells are
   slew buffers (1,220 of 2,124), because slew is repaired on placement
   estimates before global routing, and those underestimate the routed wire
   of the long nets: on the fourth pass 12 slew misses on estimates became
@@ -260,11 +283,18 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   feeds each copy from the leaf's input net. Two copies of leaf 3 lie 78 and
   96 um from the driver of that net (`clknet_4_0__leaf_clk_regs`), which so
   reaches across the block: 449 ps of slew at the copies' input on the
-  fourth pass, 549 ps on the release run. The free registers' copy clocks
-  `u_port_reset.reset_out_n` up to 657 ps at SS, which sets the port skew
-  miss and output setup to `l2_wr_strb`. A trial that joined such groups to
-  a near leaf or put their copy beside the driver gave a worse global route
-  (runs, Release run, trial L) and was not taken.
+  fourth pass, 549 ps on the release run, 469 ps with the clock wires kept
+  (routed 288 um for 98 um of distance). The free registers' copy clocks
+  `u_port_reset.reset_out_n` 180 ps after the mean at SS, which sets the
+  port skew miss, output setup and the worst hold at FF. The tree stage's
+  placement estimate gives that net 60 ps. A trial that joined such groups
+  to a near leaf or put their copy beside the driver gave a worse global
+  route (runs, Release run, trial L); one that put a repeater halfway to
+  every group of clock loads more than 55 um from its driver brought the
+  net to 90 ps and the register to 73 ps after the mean, but made setup
+  worse from global route on, since each repeater delays its branch
+  against its siblings (runs, Sign-off run with the clock wires kept,
+  trial F). Neither was taken.
 - The north-west fence (43.5% at floorplan) keeps the highest pin density,
   and part of it along the north edge stays empty after placement.
 - Two runs of the same stage scripts at 8 threads gave clock-tree databases
