@@ -213,8 +213,8 @@ point to a pin whose net it reads as routed, and cannot route that net
 again once a marker makes it rip the net up. The trial was dropped;
 the repair still rests on wires that the stage then removes.
 
-Trial F: repeaters for far clock loads
---------------------------------------
+Trials F and G: repeaters for far clock loads
+---------------------------------------------
 
 ``runs/trials/clock_far_loads.diff`` with a reach of 55 um, from the
 release run's placed database, 4 threads for the tree and global-route
@@ -269,9 +269,18 @@ sequencer's own paths (328 failing endpoints, -161.0 ps) and the staging
 to L2 port paths (288, -168.6 ps) the largest groups: a repeater delays
 its branch by the buffer's own delay while its siblings keep theirs, so
 it moves the skew between neighbouring leaves instead of removing it. The
-change was not taken into the flow. A version that balances each
-repeated branch against its siblings, or a tree built on clock wire
-estimates near the routed ones, is the next step; the remaining
+change was not taken into the flow. Trial G, the same change
+with every load of such a net repeated (the near ones too, so that all
+its branches take one more stage; 35 repeaters after the split and 7
+after the taps, 6 threads), was judged at global route: tree stage SS
+setup -11.8 ps (12 endpoints), SS hold +3.5 ps, FF hold +1.8 ps and 2,556
+hold cells; global route before repair SS setup -358.6 ps (2,324, TNS
+-178,884 ps), SS hold -63.6 ps on 335 endpoints, FF hold -46.1 ps (470);
+after repair SS setup -194.1 ps (358, TNS -12,676 ps). Setup stays worse
+than without repeaters and hold at SS fails on many more endpoints, so it
+was not routed. Balancing against the siblings of the repeated net as
+well, or a tree built on clock wire estimates near the routed ones, is
+the next step; the remaining
 worst clock net (``clknet_leaf_39_clk``, 210.9 ps) ended with its
 repeater 93 um from its driver.
 

@@ -381,3 +381,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0 after 10 iterations
      - not counted
      - Sign-off run with the clock wires kept
+   * - trial G: repeaters for every load of a far-reaching clock net
+     - 537c2bd with runs/trials/clock_far_loads.diff (reach 55 um, ``CTS_FAR_BALANCED``), release run's placed database
+     - clock tree, global route and repair
+     - -358.6 before repair, -194.1 after
+     - -178,884 before repair, -12,676 after
+     - SS -63.6 (335), FF -46.1 (470) at global route
+     - 0
+     - not routed
+     - not counted
+     - Sign-off run with the clock wires kept

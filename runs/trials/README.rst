@@ -62,4 +62,6 @@ of 537c2bd: with ``CTS_FAR_REACH`` set to a distance in um, the tree stage
 groups the loads of every clock net that lie farther than that from the
 net's driver and puts a BUFx12 repeater halfway between the driver and
 each group's centre, once after the leaf split and once after the SRAM
-taps. The trial ran with 55 um.
+taps. The trial ran with 55 um. With ``CTS_FAR_BALANCED`` set as well
+(trial G), every load of such a net is grouped and repeated, the near ones
+too, so that all its branches take one more stage.

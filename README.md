@@ -197,7 +197,7 @@ It installs pytest and runs `make ci`: the model's unit tests, `signoff run
 --only lock,design,bench,coverage,mutants` (coverage must reach 90% of lines
 and branches), `make lanes` and `make reset-sweep`, the flow through global
 placement with its checks (`make ci-place`), and `signoff run --early` on the
-placed database. It takes about 14 minutes (813 s at b23f704).
+placed database. It takes about 14 minutes (797 s at 29b71af).
 
 `make lanes` builds the testbench at LANES 4 and 8 and runs the sign-off runs
 and six more seeds at each, on the RTL alone, in two to three minutes at 4
@@ -294,7 +294,8 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   net to 90 ps and the register to 73 ps after the mean, but made setup
   worse from global route on, since each repeater delays its branch
   against its siblings (runs, Sign-off run with the clock wires kept,
-  trial F). Neither was taken.
+  trial F); repeating every load of such a net (trial G) was no better at
+  global route. None was taken.
 - The north-west fence (43.5% at floorplan) keeps the highest pin density,
   and part of it along the north edge stays empty after placement.
 - Two runs of the same stage scripts at 8 threads gave clock-tree databases
