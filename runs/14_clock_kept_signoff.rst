@@ -173,10 +173,10 @@ end unit:
      - -68.3 to -0.2
      - 7 to 25
 
-The deepest failing paths start in the sequencer in the south-east and
-end in the L2 port and converters in the north-west or in the staging
-registers in the channels: 17 to 28 cells at 1 GHz at SS. The long wires on them
-carry the largest stage delays (190 ps on an AO32 that drives 22 fF).
+The deepest failing paths start in the sequencer in the south-east and end
+in the L2 port and converters in the north-west or in the staging registers
+in the channels: 17 to 28 cells at 1 GHz at SS. The long wires on them carry
+the largest stage delays (190 ps on an AO32 that drives 22 fF).
 
 Clock nets on the extraction
 ----------------------------
@@ -184,15 +184,16 @@ Clock nets on the extraction
 ``runs/trials/clock_net_slew.tcl`` on the same database: every clock net
 with a slew over 80 ps at SS at its loads has loads 68 to 110 um from its
 driver. The worst is the feed of leaf 3 and its two copies,
-``clknet_4_0__leaf_clk_regs``: 469 ps; three of its seven loads, leaf 3
-and its copies, lie 61 to 98 um from its BUFx24 driver; routed it runs 287.7 um (M2 14.9, M3 46.7, M4 102.7, M5
-102.4, M6 15.4, M7 5.6 um) with 110 vias (``runs/trials/wire_layers.py``).
-The tree stage's placement estimate of the same tree gave that net 60 ps and an arrival of
-404 ps at the copies, against 572 ps after the route. The next are
-``clknet_leaf_39_clk`` (284 ps, 110 um), ``clknet_4_3__leaf_clk_regs``
-(211 ps, 71 um), ``clknet_2_0_0_clk`` (209 ps, 107 um) and two of the
-tree's delay nets (131 and 119 ps, 81 to 85 um). The register that sets
-the port skew, ``u_port_reset.reset_out_n``, hangs on a copy of leaf 3.
+``clknet_4_0__leaf_clk_regs``: 469 ps; three of its seven loads, leaf 3 and
+its copies, lie 61 to 98 um from its BUFx24 driver; routed it runs 287.7 um
+(M2 14.9, M3 46.7, M4 102.7, M5 102.4, M6 15.4, M7 5.6 um) with 110 vias
+(``runs/trials/wire_layers.py``). The tree stage's placement estimate of the
+same tree gave that net 60 ps and an arrival of 404 ps at the copies,
+against 572 ps after the route. The next are ``clknet_leaf_39_clk`` (284 ps,
+110 um), ``clknet_4_3__leaf_clk_regs`` (211 ps, 71 um), ``clknet_2_0_0_clk``
+(209 ps, 107 um) and two of the tree's delay nets (131 and 119 ps, 81 to 85
+um). The register that sets the port skew, ``u_port_reset.reset_out_n``,
+hangs on a copy of leaf 3.
 
 Trial D: signal wires of unchanged nets kept
 --------------------------------------------
