@@ -3,7 +3,6 @@
 # number of cells on a group's paths.
 # DB: routed database; SPEF: its extraction; OUT: one line per endpoint.
 source flow/setup.tcl
-source flow/timing_summary.tcl
 read_db $::env(DB)
 read_timing_views {SS FF}
 set ::clock_tree_built 1
