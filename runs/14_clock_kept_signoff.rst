@@ -62,8 +62,10 @@ and ``signoff run`` on the same build folder, without ``--record``, gave
 **SIGNOFF OPEN depth_convert (not signed off): 25 passed; open: slack,
 clocks, electrical**, so every miss is listed with its cause.
 ``runs/clock_kept_signoff.txt`` holds the verdict lines and failed items of
-both, and ``runs/clock_kept_paths.txt`` the five worst setup and hold paths
-of the final stage.
+both, ``runs/clock_kept_paths.txt`` the five worst setup and hold paths of
+the final stage, and ``runs/routed_clock_kept.png`` the final layout, drawn
+by ``make final-picture`` (scripts/layout_picture.py) from this run's final
+database.
 
 .. list-table::
    :header-rows: 1
