@@ -181,15 +181,20 @@ if {$step eq "repair"} {
   # did not converge: on the fourth full pass 2,396 markers stood after
   # twelve iterations, and trial D stopped with DRT-1231 at a pin of an
   # unchanged register (runs, Fourth full pass; Sign-off run with the clock
-  # wires kept). So the unchanged nets keep the guides that the detailed
-  # router saved for their routed wires, and only their wires are removed:
-  # 1. the changed nets lose their wires and guides;
-  # 2. a global route with the unchanged wires in place routes only the
-  #    nets without a wire, the changed ones, around the kept wires;
-  # 3. each unchanged net's guides are compared with a copy taken before
-  #    step 2 and rebuilt from it where they differ;
-  # 4. every signal wire is removed, and the detailed route routes every
-  #    signal net in its guides, around the clock wires, which stay.
+  # wires kept). A global route of the changed nets around the kept signal
+  # wires, which fill the router's capacity, sent them on detours (trial E:
+  # 333 um for 134 um of half-perimeter, SS setup -591.1 ps; runs, ECO
+  # route in the kept guides). So the unchanged nets keep the guides that
+  # the detailed router saved for their routed wires, and the changed nets
+  # are routed as if alone:
+  # 1. every signal wire is removed; the changed nets lose their guides too,
+  #    and the unchanged nets are marked special, which the global router
+  #    skips;
+  # 2. the global route routes the changed nets around the clock wires;
+  # 3. the unchanged nets are unmarked, and their guides compared with a
+  #    copy taken in step 1 and rebuilt from it where they differ;
+  # 4. the detailed route routes every signal net in its guides, around the
+  #    clock wires, which stay.
   # The clock nets keep their wires, since repair does not touch them and
   # the timing it repaired rests on them: with the clock routed again too,
   # the release run's hold went from +5.0 ps on estimates to -144.0 ps at FF
@@ -212,16 +217,16 @@ if {$step eq "repair"} {
     lappend signal_nets $net
   }
   set kept_guides [dict create]
-  set changed_routed 0
   set unguided 0
+  set rerouted 0
   foreach net $signal_nets {
     set name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
     if {[dict exists $changed $name]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr changed_routed
-      }
       foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
       }
@@ -231,20 +236,21 @@ if {$step eq "repair"} {
         incr unguided
       }
       dict set kept_guides $name $copy
+      $net setSpecial
     }
   }
-  puts "ECO route: $changed_routed changed nets lose their wires; [dict size $kept_guides] unchanged nets keep their guides, $unguided of them with none"
+  puts "ECO route: [expr {$rerouted - [dict size $kept_guides]}] changed nets to route globally; [dict size $kept_guides] unchanged nets keep their guides, $unguided of them with none"
 
   global_route_layers
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_iter_step 10 -verbose \
       -congestion_report_file $reports/congestion.rpt
 
   set rebuilt 0
-  set rerouted 0
   set changed_unguided 0
   foreach net $signal_nets {
     set name [$net getName]
     if {[dict exists $kept_guides $name]} {
+      $net clearSpecial
       set copy [dict get $kept_guides $name]
       if {[guide_copy $net] ne $copy} {
         foreach guide [$net getGuides] {
@@ -264,11 +270,6 @@ if {$step eq "repair"} {
     } elseif {![llength [$net getGuides]]} {
       incr changed_unguided
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
   }
   puts "ECO route: global route changed the guides of $rebuilt unchanged nets, which were rebuilt from their copies; $changed_unguided changed nets have no guide"
 
