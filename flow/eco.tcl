@@ -172,106 +172,41 @@ if {$step eq "repair"} {
     }
   }
 
-  # ROUTE AGAIN IN THE KEPT GUIDES
-  # The repair above timed every unchanged net on its extracted wire. On the
-  # sign-off run of 537c2bd the stage then removed every signal wire and ran
-  # a new global route, whose different routes took SS setup from -45.3 ps
-  # after repair to -288.6 ps after the route (runs, Sign-off run with the
-  # clock wires kept). Keeping the wires and rerouting only the changed nets
-  # did not converge: on the fourth full pass 2,396 markers stood after
-  # twelve iterations, and trial D stopped with DRT-1231 at a pin of an
-  # unchanged register (runs, Fourth full pass; Sign-off run with the clock
-  # wires kept). A global route of the changed nets around the kept signal
-  # wires, which fill the router's capacity, sent them on detours (trial E:
-  # 333 um for 134 um of half-perimeter, SS setup -591.1 ps; runs, ECO
-  # route in the kept guides). So the unchanged nets keep the guides that
-  # the detailed router saved for their routed wires, and the changed nets
-  # are routed as if alone:
-  # 1. every signal wire is removed; the changed nets lose their guides too,
-  #    and the unchanged nets are marked special, which the global router
-  #    skips;
-  # 2. the global route routes the changed nets around the clock wires;
-  # 3. the unchanged nets are unmarked, and their guides compared with a
-  #    copy taken in step 1 and rebuilt from it where they differ;
-  # 4. the detailed route routes every signal net in its guides, around the
-  #    clock wires, which stay.
-  # The clock nets keep their wires, since repair does not touch them and
-  # the timing it repaired rests on them: with the clock routed again too,
-  # the release run's hold went from +5.0 ps on estimates to -144.0 ps at FF
-  # after the route; with the clock wires kept (trial C on the same
-  # database) to -13.9 ps (runs, Release run).
-  proc guide_copy {net} {
-    set copy {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend copy [list [$guide getLayer] [$guide getViaLayer] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    return [lsort $copy]
-  }
-
-  set signal_nets {}
+  # ROUTE AGAIN FROM THE START
+  # On the fourth full pass the stage kept the routed wires and routed only
+  # the changed nets and the nets of the cells beside them (23,730 nets),
+  # in guides from an incremental global route over the guides that the
+  # detailed router had saved. That global route ended with congestion
+  # whether the layers kept their adjustments or had none, and the detailed
+  # route of those nets began with 98,226 markers, most of them shorts on M2
+  # to M4, many against the SRAM macros and the supply straps, and stood at
+  # 2,396 after twelve iterations (runs, Fourth full pass). Keeping the
+  # guides that the detailed router saved for the unchanged nets did not
+  # serve either: a global route of the changed nets around the kept wires
+  # sent them on detours (SS setup -591.1 ps after the route), and one that
+  # routed them as if alone left a detailed route that did not converge
+  # (42,869 markers after three iterations; runs, ECO route in the kept
+  # guides). The repaired block is
+  # therefore routed again from the start, as at the route stage: every
+  # signal wire is removed, the global route is run in full with the
+  # settings of the global-route stage, and the detailed route starts from
+  # the clock wires alone. The clock nets keep their wires, since repair
+  # does not touch them and the timing it repaired rests on them: with the
+  # clock routed again too, the release run's hold went from +5.0 ps on
+  # estimates to -144.0 ps at FF after the route; with the clock wires kept
+  # (trial C on the same database) to -13.9 ps (runs, Release run).
+  set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    lappend signal_nets $net
-  }
-  set kept_guides [dict create]
-  set unguided 0
-  set rerouted 0
-  foreach net $signal_nets {
-    set name [$net getName]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-    }
-    incr rerouted
-    if {[dict exists $changed $name]} {
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-    } else {
-      set copy [guide_copy $net]
-      if {![llength $copy]} {
-        incr unguided
-      }
-      dict set kept_guides $name $copy
-      $net setSpecial
+      incr rerouted
     }
   }
-  puts "ECO route: [expr {$rerouted - [dict size $kept_guides]}] changed nets to route globally; [dict size $kept_guides] unchanged nets keep their guides, $unguided of them with none"
-
   global_route_layers
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_iter_step 10 -verbose \
       -congestion_report_file $reports/congestion.rpt
-
-  set rebuilt 0
-  set changed_unguided 0
-  foreach net $signal_nets {
-    set name [$net getName]
-    if {[dict exists $kept_guides $name]} {
-      $net clearSpecial
-      set copy [dict get $kept_guides $name]
-      if {[guide_copy $net] ne $copy} {
-        foreach guide [$net getGuides] {
-          odb::dbGuide_destroy $guide
-        }
-        foreach item $copy {
-          lassign $item layer via x0 y0 x1 y1 congested connected jumper
-          set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-          $guide setIsConnectedToTerm $connected
-          $guide setIsJumper $jumper
-        }
-        if {[guide_copy $net] ne $copy} {
-          error "ECO route: the guides of $name could not be rebuilt"
-        }
-        incr rebuilt
-      }
-    } elseif {![llength [$net getGuides]]} {
-      incr changed_unguided
-    }
-  }
-  puts "ECO route: global route changed the guides of $rebuilt unchanged nets, which were rebuilt from their copies; $changed_unguided changed nets have no guide"
 
   # Fill as at routing
   filler_placement $fill_cells
@@ -287,7 +222,6 @@ if {$step eq "repair"} {
   puts $report "moved instances [llength $moved]"
   puts $report "nets changed [dict size $changed]"
   puts $report "nets routed again $rerouted (every signal net; clock nets keep their wires)"
-  puts $report "nets globally routed again [expr {$rerouted - [dict size $kept_guides]}] (the changed nets; the others keep their guides, $rebuilt of them rebuilt after the global route; $unguided unchanged and $changed_unguided changed nets without a guide)"
   puts $report "fill cells removed $fill_before, placed $fill_after"
   puts $report "\nADDED"
   foreach name $added {

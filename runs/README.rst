@@ -391,3 +391,43 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not routed
      - not counted
      - Sign-off run with the clock wires kept
+   * - ECO trial E: changed nets routed around the kept wires
+     - 3f704df (runs/trials/eco_kept_guides.diff), routed database of the sign-off run of 537c2bd
+     - ECO repair, global route of the changed nets, detailed route in the kept guides, extraction
+     - -591.1 (SS, extracted)
+     - -262,702 (SS, extracted)
+     - SS +13.3, FF -10.9 (1)
+     - 57 overflowed tracks
+     - 0 after 8 iterations
+     - not counted
+     - ECO route in the kept guides
+   * - ECO trial E2: changed nets routed as if alone
+     - 6dcba68 (runs/trials/eco_changed_alone.diff), routed database of the sign-off run of 537c2bd
+     - ECO repair, global route of the changed nets, detailed route (stopped in iteration 3)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 105,460 after the initial route, then 49,117 and 42,869
+     - not counted
+     - ECO route in the kept guides
+   * - ECO trial I: critical nets first
+     - 537c2bd with ``-critical_nets_percentage 10`` on the ECO global route, routed database of the sign-off run of 537c2bd
+     - ECO repair, global route (stopped at the detailed route)
+     - not timed
+     - not timed
+     - not timed
+     - 0; the same 1,511,246 um as the run's
+     - not routed
+     - not counted
+     - ECO route in the kept guides
+   * - ``make signoff`` of 3f704df and of 6dcba68, stopped
+     - 3f704df, 6dcba68
+     - the route stage (stopped once trials E and E2 had shown their results)
+     - -164.7 at global route after repair
+     - -5,072 at global route after repair
+     - not timed
+     - 0
+     - 49,369 after the initial route in both, 11,445 after iteration 1 in the run of 6dcba68 (537c2bd's run: 49,096 and 11,900)
+     - not counted
+     - ECO route in the kept guides

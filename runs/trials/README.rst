@@ -65,3 +65,15 @@ each group's centre, once after the leaf split and once after the SRAM
 taps. The trial ran with 55 um. With ``CTS_FAR_BALANCED`` set as well
 (trial G), every load of such a net is grouped and repeated, the near ones
 too, so that all its branches take one more stage.
+
+``eco_kept_guides.diff`` and ``eco_changed_alone.diff`` are trials E and
+E2 of the record ECO route in the kept guides, against flow/eco.tcl of
+537c2bd. In both, the unchanged signal nets keep the guides that the
+detailed router saved for their wires, and a copy of those guides is
+checked after the global route of the changed nets. In E that global route
+runs with the unchanged wires still in place; in E2 every signal wire is
+removed first and the unchanged nets are marked special, so that the
+changed nets are routed as if alone. Apply one with ``git apply`` and run
+the stage's ``repair``, ``route`` and ``after`` steps (``ECO_STEP``) on a
+routed database with its extraction (``eco/depth_convert.before.spef``
+and the ``before`` reports in the flow folder).

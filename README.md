@@ -36,6 +36,18 @@ its record, and the pending list is renewed to its misses: with it,
 open: slack, clocks, electrical). Every own script passed but
 `check-targets` (placed cells).
 
+After that run, trials on its databases, none of them taken into the flow
+(HEAD's flow is 537c2bd's, with comments added in flow/eco.tcl):
+
+- Three ways for the ECO stage to keep the routes that its repair was
+  timed on (runs, ECO route in the kept guides): routing the changed nets
+  around the kept wires sent them on detours (SS setup -591.1 ps after the
+  route); routing them as if alone in the kept guides of the other nets
+  left a detailed route that did not converge (42,869 markers after three
+  iterations); critical nets first in the global route changed nothing.
+  Two `make signoff` runs of the first two changes were stopped in their
+  route stages once the trials had shown this.
+
 Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
 HOME (2 h 59 min; runs, Release run). The commits from fbb9422 to the
@@ -128,7 +140,8 @@ failing test, written in its commit.
 Figures come from three runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
 sign-off). The release run ran fbb9422 from a clean checkout (runs,
-Release run), and the sign-off run of 537c2bd, whose flow is HEAD's, did the same
+Release run), and the sign-off run of 537c2bd, whose flow is HEAD's but
+for comments, did the same
 (runs, Sign-off run with the clock wires kept); their columns hold the
 sign-off command's figures, or the named own script's.
 
@@ -260,7 +273,11 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   figure); setup still falls because the signal route differs. Keeping the
   unchanged signal wires as well stopped the detailed router in its second
   iteration with DRT-1231, a pin of a kept net without an access point
-  (runs, Sign-off run with the clock wires kept, trial D). Most of its
+  (runs, Sign-off run with the clock wires kept, trial D). Keeping the
+  unchanged nets' saved guides failed in two other ways: a global route of
+  the changed nets around the kept wires sent them on detours, and one
+  that routed them as if alone left a detailed route that did not converge
+  (runs, ECO route in the kept guides). Most of its
   added cells are
   slew buffers (1,220 of 2,124), because slew is repaired on placement
   estimates before global routing, and those underestimate the routed wire
