@@ -647,6 +647,14 @@ hop allows 49 ps. The tree is therefore held to:
   covers the macros' 50 ps input hold. Each macro gets its own tap buffer,
   hung on the branch of the register tree whose arrival lands it there.
 
+The tree is timed on straight clock wires, so the clock nets are routed
+first, alone, globally and in detail, before the signal nets' global route.
+Routed together with the signal nets, the congestion at the mouth of
+channel C1 and at the north-west fence's east edge sent the feed of one
+leaf 288 um round for a 98 um span; routed first, it takes 157 um, and hold
+at global route stays within 17 ps where it was within 98 ps (runs, Clock
+routed first). The route and ECO stages keep these clock wires.
+
 Hops between leaves are where hold cells go, so the chains are stitched
 again after the tree, leaf by leaf: leaves behind a clock gate stay with the
 leaf of the gate, leaves follow a serpentine over their centres, and flops
@@ -666,7 +674,8 @@ keeps a setup margin, so that a hold cell does not undo setup:
 * clock tree: setup, then hold with an 8 ps hold margin and a 20 ps setup
   margin, on placement estimates with propagated clocks;
 * global route: slew, capacitance and long wires on placement estimates
-  before routing, then setup on global-route parasitics after it. Hold is
+  before routing, then the clock nets routed alone, then setup on
+  global-route parasitics after the signal nets' global route. Hold is
   not repaired here, because the resizer reroutes the whole grid after each
   hold buffer on those parasitics;
 * ECO on the routed block: slew and capacitance, setup with a 5 ps margin,

@@ -4,7 +4,35 @@ source flow/regions.tcl
 set out $flow_dir/groute
 set reports $out/reports
 file mkdir $reports
-read_db $flow_dir/cts/$design.odb
+
+# STEPS
+# Each step runs in a session of its own:
+# clock:  slew and capacitance repaired on placement estimates, then the
+#         clock nets routed alone, globally and in detail;
+# signal: the signal nets routed globally around the clock wires;
+# repair: setup repaired on global-route parasitics;
+# timing: the result timed again.
+# The global router estimates parasitics only for the nets that it routed
+# or read in its own session: in the session of the signal route the clock
+# nets, which it skips for their wires, would have none. A fresh session
+# reads every net's guides from the database, the clock nets' too, which
+# the detailed router saved from their wires.
+if {![info exists ::env(GR_STEP)]} {
+  foreach step {clock signal repair timing} {
+    exec env GR_STEP=$step openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+  }
+  exit
+}
+set step $::env(GR_STEP)
+set clock_db $out/$design.clock.odb
+set signal_db $out/$design.signal.odb
+switch $step {
+  clock {read_db $flow_dir/cts/$design.odb}
+  signal {read_db $clock_db}
+  repair {read_db $signal_db}
+  timing {read_db $out/$design.odb}
+  default {error "GR_STEP is '$step', expected clock, signal, repair or timing"}
+}
 read_timing_views {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/depth_convert_func.sdc
@@ -13,6 +41,7 @@ set_dont_use $dont_use_cells
 set_thread_count $threads
 source flow/timing_summary.tcl
 
+if {$step eq "clock"} {
 # FENCES RELEASED
 # Placement is done, and from here a cell moves only a few microns in
 # legalization. The resizer legalizes its own buffers during repair on
@@ -34,6 +63,71 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement {2000 400}
 
+# CLOCK ROUTED FIRST
+# The clock nets are routed alone, globally and in detail, before any signal
+# net, so that they take the direct routes that the tree stage estimated.
+# Routed in one global route with the signal nets, the feed of leaf 3 left
+# its driver east of the plane store and ran north to y 144 and back, 288 um
+# for a 98 um span, moved by the congestion at the mouth of channel C1 and
+# at the north-west fence's east edge (469 ps of slew at SS on the sign-off
+# run of 537c2bd); routed first, it took 156.5 um, and at global route after
+# repair SS setup went from -164.7 to -63.1 ps and FF hold from -97.6 to
+# -16.2 ps (runs, Clock routed first). The signal nets are marked special
+# for that route, which both routers skip, and unmarked after it.
+set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  $net setSpecial
+  lappend held $net
+}
+puts "Clock route: [llength $held] signal nets held back"
+global_route_layers
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $reports/drc.clock.rpt -save_guide_updates -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "Clock route: $unrouted clock nets have no wire"
+}
+write_db $clock_db
+exit
+}
+
+# Cells on a clock net keep their place from here, so that the clock wires
+# still reach their pins.
+proc lock_clock_cells {block} {
+  set locked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  return $locked
+}
+
+if {$step eq "timing"} {
+  global_route_layers
+  estimate_parasitics -global_routing
+  timing_summary $reports/timing.repair.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.groute.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.groute.rpt
+  exit
+}
+
+if {$step eq "signal"} {
 # GLOBAL ROUTE
 # Nets between the channels and the sequencer must run north around the
 # macro row, and the router's Steiner trees first put them over it. At the
@@ -51,6 +145,11 @@ detailed_placement -max_displacement {2000 400}
 global_route_layers
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_iter_step 10 -verbose \
     -congestion_report_file $reports/congestion.rpt
+write_db $signal_db
+exit
+}
+
+global_route_layers
 estimate_parasitics -global_routing
 timing_summary $reports/timing.groute.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.before_repair.rpt
@@ -61,7 +160,11 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 # cells are legalized and routed once at the end.
 # The overflow left by the router is not worked on again after each move:
 # the resizer's reroutes get no congestion iterations of their own.
+# The guides read from the database, the clock nets' as the detailed router
+# left them, may exceed the global router's capacity in places, and each
+# reroute of the resizer is then allowed to end with that congestion.
 grt::set_congestion_iterations 0
+grt::set_allow_congestion 1
 repair_timing -setup -repair_tns 100 -max_passes 5
 
 # HOLD
@@ -76,12 +179,15 @@ repair_timing -setup -repair_tns 100 -max_passes 5
 puts "Joined [join_fences [ord::get_db_block]] repair cells to their fences"
 global_route -start_incremental -congestion_iterations 30 -allow_congestion
 # Free cells that the resizer put inside a fence must leave it, which can
-# take them further than the default search.
+# take them further than the default search; the cells on clock nets stay.
+set locked [lock_clock_cells [ord::get_db_block]]
 detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.repair.rpt
-estimate_parasitics -global_routing
-timing_summary $reports/timing.repair.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.groute.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.groute.rpt
 write_db $out/$design.odb
+# In this session the router's estimates after the incremental route miss
+# the routes of many clock pins (EST-0026 on 1,000 of them in trial H), so
+# the result is timed in the next step's session.
 

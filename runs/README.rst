@@ -431,3 +431,23 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 49,369 after the initial route in both, 11,445 after iteration 1 in the run of 6dcba68 (537c2bd's run: 49,096 and 11,900)
      - not counted
      - ECO route in the kept guides
+   * - trial H: clock routed first
+     - 537c2bd with runs/trials/clock_first.diff and clock_first_repair.tcl, tree-stage database of the sign-off run of 537c2bd
+     - clock route, global route of the signal nets, setup repair; detailed route and extraction
+     - -358.5 before repair, -63.1 after (global route)
+     - -151,981 before repair, -146 after (global route)
+     - SS -7.1 (2), FF -16.2 (155) at global route
+     - 0
+     - clock nets 0 after 3 iterations; the route stage below in the record
+     - not counted
+     - Clock routed first
+   * - trial J: the global-route stage with the clock routed first
+     - flow/global_route.tcl of this record's commit, tree-stage database of the sign-off run of 537c2bd
+     - global-route stage, 7 threads, 24 min
+     - -358.5 before repair, -63.1 after
+     - -151,972 before repair, -146 after
+     - SS -7.1 (2), FF -16.2 (155) after repair
+     - 0
+     - clock nets 0 after 3 iterations; signal nets not routed
+     - not counted
+     - Clock routed first

@@ -77,3 +77,16 @@ changed nets are routed as if alone. Apply one with ``git apply`` and run
 the stage's ``repair``, ``route`` and ``after`` steps (``ECO_STEP``) on a
 routed database with its extraction (``eco/depth_convert.before.spef``
 and the ``before`` reports in the flow folder).
+
+``clock_first.diff`` is trial H of the record Clock routed first, against
+flow/global_route.tcl of 537c2bd. The stage runs in three sessions
+(``GR_STEP``; ``GR_FROM`` starts at a later one): ``clock`` repairs slew
+and capacitance on placement estimates as before, then marks the signal
+nets special, routes the clock nets alone, globally and in detail, and
+writes ``groute/depth_convert.clock.odb``; ``extract`` writes the clock
+nets' extraction; ``signal`` routes the signal nets globally around the
+clock wires. In the trial the ``signal`` step's own timing and repair were
+void, because reading the clock extraction there removed the signal nets'
+estimates; the repair ran instead in a session of its own with
+``clock_first_repair.tcl`` on the ``signal`` step's database, and
+``groute_timing.tcl`` timed its result again in a fresh session.

@@ -36,8 +36,10 @@ its record, and the pending list is renewed to its misses: with it,
 open: slack, clocks, electrical). Every own script passed but
 `check-targets` (placed cells).
 
-After that run, trials on its databases, none of them taken into the flow
-(HEAD's flow is 537c2bd's, with comments added in flow/eco.tcl):
+After that run, trials on its databases. HEAD's flow is 537c2bd's but for
+the global-route stage, which now routes the clock nets first (trial H
+below, checked as a stage by trial J), and comments in flow/eco.tcl; no
+sign-off run has run HEAD's flow yet:
 
 - Three ways for the ECO stage to keep the routes that its repair was
   timed on (runs, ECO route in the kept guides): routing the changed nets
@@ -47,6 +49,12 @@ After that run, trials on its databases, none of them taken into the flow
   iterations); critical nets first in the global route changed nothing.
   Two `make signoff` runs of the first two changes were stopped in their
   route stages once the trials had shown this.
+- The clock nets routed alone, globally and in detail, before the signal
+  nets (runs, Clock routed first, trial H): the feed of leaf 3 routes in
+  156.5 um instead of 287.7 um, and at global route after repair SS setup
+  is -63.1 ps (against -164.7 ps on the sign-off run) and FF hold -16.2
+  ps (against -97.6 ps). The global-route stage now does this; its
+  figures after detailed routing are in that record.
 
 Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
@@ -128,7 +136,8 @@ where it differs):
 - slew and capacitance: 2,006 and 39 pins at SS;
 - placed cells: 97,158 against the plan's budget of 96,000;
 - setup at global route: -164.7 ps after repair against the goal of
-  -50 ps.
+  -50 ps (-63.1 ps with the clock routed first, trials H and J, which
+  HEAD's global-route stage does; not yet through a sign-off run).
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
@@ -141,7 +150,7 @@ Figures come from three runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
 sign-off). The release run ran fbb9422 from a clean checkout (runs,
 Release run), and the sign-off run of 537c2bd, whose flow is HEAD's but
-for comments, did the same
+for the global-route stage's clock route and comments, did the same
 (runs, Sign-off run with the clock wires kept); their columns hold the
 sign-off command's figures, or the named own script's.
 
@@ -312,7 +321,10 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   worse from global route on, since each repeater delays its branch
   against its siblings (runs, Sign-off run with the clock wires kept,
   trial F); repeating every load of such a net (trial G) was no better at
-  global route. None was taken.
+  global route. None was taken. The long route itself comes from the
+  global route of the clock with the signal nets, whose congestion moved
+  it; routed alone and first, as HEAD's global-route stage now does, the
+  net takes 156.5 um (runs, Clock routed first, trial H).
 - The north-west fence (43.5% at floorplan) keeps the highest pin density,
   and part of it along the north edge stays empty after placement.
 - Two runs of the same stage scripts at 8 threads gave clock-tree databases
