@@ -438,7 +438,7 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - -151,981 before repair, -146 after (global route)
      - SS -7.1 (2), FF -16.2 (155) at global route
      - 0
-     - clock nets 0 after 3 iterations; the route stage below in the record
+     - clock nets 0 after 3 iterations; route stage 52,117 after the initial route, 54 after 10 iterations (stopped)
      - not counted
      - Clock routed first
    * - trial J: the global-route stage with the clock routed first

@@ -53,8 +53,9 @@ sign-off run has run HEAD's flow yet:
   nets (runs, Clock routed first, trial H): the feed of leaf 3 routes in
   156.5 um instead of 287.7 um, and at global route after repair SS setup
   is -63.1 ps (against -164.7 ps on the sign-off run) and FF hold -16.2
-  ps (against -97.6 ps). The global-route stage now does this; its
-  figures after detailed routing are in that record.
+  ps (against -97.6 ps). The global-route stage now does this. The
+  trial's detailed route was stopped at 54 markers after ten iterations,
+  unfinished and not timed.
 
 Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
@@ -138,6 +139,8 @@ where it differs):
 - setup at global route: -164.7 ps after repair against the goal of
   -50 ps (-63.1 ps with the clock routed first, trials H and J, which
   HEAD's global-route stage does; not yet through a sign-off run).
+- HEAD's flow has not been through `make signoff`; the next sign-off run
+  (about 3 h 15 min at 8 threads) gives its figures.
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
@@ -219,7 +222,7 @@ It installs pytest and runs `make ci`: the model's unit tests, `signoff run
 --only lock,design,bench,coverage,mutants` (coverage must reach 90% of lines
 and branches), `make lanes` and `make reset-sweep`, the flow through global
 placement with its checks (`make ci-place`), and `signoff run --early` on the
-placed database. It takes about 14 minutes (797 s at 29b71af).
+placed database. It takes about 14 minutes (856 s at d7fe139).
 
 `make lanes` builds the testbench at LANES 4 and 8 and runs the sign-off runs
 and six more seeds at each, on the RTL alone, in two to three minutes at 4
