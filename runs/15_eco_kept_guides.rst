@@ -118,8 +118,8 @@ Release runs stopped
 were started from clean checkouts beside the trials and stopped in their
 route stages once each trial had shown its result; neither reached the ECO
 stage. Both repeated each other up to the route (global route 1,544,354 um,
-49,369 markers after the initial detailed route), but not the sign-off run
-of 537c2bd of the session before, on this or another host (1,544,359 um,
+49,369 markers after the initial detailed route), but not the earlier
+sign-off run of 537c2bd, on this or another host (1,544,359 um,
 49,096 markers), though the timing at the tree and global-route stages
 was the same to 0.1 ps. The stages up to the route are the same in all
 three commits.

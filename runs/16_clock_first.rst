@@ -142,7 +142,7 @@ the signal nets around the kept clock wires) ran on trial H's repaired
 database at 8 threads, beside trial J and a CI run: 52,117 markers after
 the initial route, then 7,723, 4,942, 714, 318, 201, 146, 97, 82, 82 and
 54 after ten iterations, when it was stopped in the eleventh, 91 minutes
-in, at the end of the session's time for runs. The sign-off run of 537c2bd
+in, for lack of time. The sign-off run of 537c2bd
 routed its block from 49,096 markers to 0 in nine iterations (11,900,
 9,340, 629, 160, 107, 92, 28, 28, 0). The route was converging, more
 slowly at the end; it was neither finished nor extracted, so the trial has
