@@ -89,14 +89,17 @@ them their guides back unchanged and the 236 nets 3,004 um.
   no overflow.
 - Detailed route: 105,460 markers after the initial route (25 min), then
   49,117 and 42,869, and 40,709 at 60% of the third iteration, when the
-  trial was stopped 81 minutes into the route.
+  trial ended 81 minutes into the route: it shared a process group with
+  the ``make signoff`` run of the same change, and stopping that run
+  stopped it too.
 
 Cause: the saved guides of the unchanged nets hold each net to the cells
 its old wire used, and the changed nets' guides, routed as if alone, cross
 them everywhere: the markers were shorts and end-of-line keep-outs on
 every layer from M2 to M7 (M2 9,135 and 6,888, M4 4,132 and 3,097 after
 the second iteration). The route was not converging at the rate of the
-stage's own (51,907, 6,248, 3,684, 453, ...), so the trial was stopped.
+stage's own (51,907, 6,248, 3,684, 453, ...), which is why that run was
+stopped; the trial was not run again.
 Not taken.
 
 Trial I: critical nets first in the global route
