@@ -90,7 +90,8 @@ foreach net $held {
 }
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
 }
