@@ -451,3 +451,33 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - clock nets 0 after 3 iterations; signal nets not routed
      - not counted
      - Clock routed first
+   * - trials K, N and N2: fitted estimates, slew, capacitance and hold repaired at global route
+     - 6473c0f with runs/trials/groute_repair_on_routes.diff (N2; N without the scan flops' sizing, K with an earlier fit), trial J's signal-routed database
+     - global-route stage's repair and timing steps
+     - K -102.6, N -101.7, N2 -84.9 (fitted estimates); N2 -180.6 after a full global route
+     - K -204, N -167, N2 -115; N2 -9,993 after a full global route
+     - FF: K -7.8 (153), N and N2 -5.3 (6)
+     - 0; 2 after N2's full global route
+     - K's route stage: 115,197 after the initial route, 11,096 after 4 iterations (stopped)
+     - not counted
+     - Estimates fitted to the extraction
+   * - trial S: signal nets' global route and timing in one session
+     - 6473c0f, trial J's clock-routed database
+     - global route of the signal nets, timing in the same session
+     - -358.5 (2,119 endpoints), as in a fresh session (2,125)
+     - -151,817
+     - FF -6.7 (141), fresh session -6.7 (142)
+     - not counted
+     - not routed
+     - not counted
+     - Estimates fitted to the extraction
+   * - trial T: trial N2's repair in the signal route's session
+     - 6473c0f with runs/trials/groute_repair_on_routes.diff and the signal step running on into the repair, trial J's clock-routed database
+     - global route of the signal nets, ``repair_design`` (stopped after 20 minutes in its first pass)
+     - -575.6 before repair (fitted estimates)
+     - -369,786 before repair
+     - FF -6.3 (126) before repair
+     - 0
+     - not routed
+     - not counted
+     - Estimates fitted to the extraction

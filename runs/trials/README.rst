@@ -90,3 +90,20 @@ void, because reading the clock extraction there removed the signal nets'
 estimates; the repair ran instead in a session of its own with
 ``clock_first_repair.tcl`` on the ``signal`` step's database, and
 ``groute_timing.tcl`` timed its result again in a fresh session.
+
+``rc_calibration.py`` fits each routing layer's capacitance and resistance
+per micron, and each via's resistance, to a routed database (``DB``) and
+its extraction (``SPEF``), and writes them as ``set_layer_rc`` commands;
+``rc_calibration.tcl`` is its output for the sign-off run of 537c2bd.
+``rc_correlation.tcl`` times a database (``DB``) on its global-route
+estimate, with the values of ``LAYER_RC`` if given, and then on an
+extraction (``SPEF``, optional) read onto the same netlist.
+``groute_repair_on_routes.diff`` is the change of trials K, N and N2 of
+the record Estimates fitted to the extraction, against flow/setup.tcl and
+flow/global_route.tcl of 6473c0f: it reads ``rc_calibration.tcl`` for
+every estimate from routes and repairs slew, capacitance and hold on the
+global-route estimate. ``groute_again.tcl`` routes a database's nets
+globally again from the start and times the result; ``gr_legal.tcl``
+reroutes the nets of the cells that a reference database lacks;
+``signal_session.tcl`` routes the signal nets of a clock-routed database
+and times them in the same session (trial S).

@@ -1,0 +1,129 @@
+# Fits wire capacitance and resistance per routing layer, and resistance per
+# via, to the extraction of a routed block, and writes them as set_layer_rc
+# commands (LAYER_RC of rc_correlation.tcl).
+# Run as: DB=<routed database> SPEF=<its extraction> OUT=<Tcl file> RUN="<run name>" \
+#   openroad -python -no_init -exit runs/trials/rc_calibration.py
+import os
+import sys
+
+import numpy
+import odb
+
+LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+VIAS = ["V1", "V2", "V3", "V4", "V5", "V6"]
+
+# Nets shorter than this are mostly pin access and vias.
+MIN_LENGTH_UM = 2.0
+
+
+def routed_lengths(block):
+    dbu = block.getDbUnitsPerMicron()
+    nets = {}
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        lengths = dict.fromkeys(LAYERS, 0.0)
+        vias = dict.fromkeys(VIAS, 0)
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        layer = None
+        last = None
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                          odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer().getName()
+                last = None
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                x, y = decoder.getPoint()[0], decoder.getPoint()[1]
+                if last is not None and layer in lengths:
+                    lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / dbu
+                last = (x, y)
+            elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+                via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+                cut = "V" + via.getBottomLayer().getName()[1:]
+                if cut in vias:
+                    vias[cut] += 1
+                layer = via.getTopLayer().getName()
+            opcode = decoder.next()
+        nets[net.getName().replace("\\", "")] = (lengths, vias)
+    return nets
+
+
+def extracted_nets(path):
+    names = {}
+    caps = {}
+    resistances = {}
+    cap_unit = 1.0
+    res_unit = 1.0
+    current = None
+    in_map = False
+    in_res = False
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                cap_unit = float(value) * {"FF": 1.0, "PF": 1e3}[unit.upper()]
+            elif line.startswith("*R_UNIT"):
+                value, unit = line.split()[1:3]
+                res_unit = float(value) * {"OHM": 1.0, "KOHM": 1e3}[unit.upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith("*D_NET"):
+                in_map = False
+                in_res = False
+                key, total = line.split()[1:3]
+                current = names.get(key, key).replace("\\", "")
+                caps[current] = float(total) * cap_unit
+                resistances[current] = 0.0
+            elif in_map and line[:1] == "*" and line[1:2].isdigit():
+                key, name = line.split(None, 1)
+                names[key] = name.strip()
+            elif line.startswith("*RES"):
+                in_res = True
+            elif line.startswith("*"):
+                in_res = False
+            elif in_res and current is not None:
+                fields = line.split()
+                if len(fields) >= 4:
+                    resistances[current] += float(fields[3]) * res_unit
+    return caps, resistances
+
+
+def main():
+    db = odb.dbDatabase.create()
+    odb.read_db(db, os.environ["DB"])
+    nets = routed_lengths(db.getChip().getBlock())
+    caps, resistances = extracted_nets(os.environ["SPEF"])
+
+    names = [name for name, (lengths, vias) in nets.items()
+             if name in caps and sum(lengths.values()) > MIN_LENGTH_UM]
+    if len(names) < 1000:
+        sys.exit(f"only {len(names)} nets found in both the database and the extraction")
+    length = numpy.array([[nets[name][0][layer] for layer in LAYERS] for name in names])
+    cuts = numpy.array([[nets[name][1][via] for via in VIAS] for name in names], dtype=float)
+    cap = numpy.array([caps[name] for name in names])
+    resistance = numpy.array([resistances[name] for name in names])
+
+    cap_per_um, *_ = numpy.linalg.lstsq(length, cap, rcond=None)
+    res_fit, *_ = numpy.linalg.lstsq(numpy.hstack([length, cuts]), resistance, rcond=None)
+    res_per_um = res_fit[:len(LAYERS)]
+    res_per_via = numpy.maximum(res_fit[len(LAYERS):], 0.0)
+    cap_error = cap.sum() / (length @ cap_per_um).sum() - 1.0
+    res_error = resistance.sum() / (numpy.hstack([length, cuts]) @ res_fit).sum() - 1.0
+
+    with open(os.environ["OUT"], "w") as out:
+        out.write("# Generated by runs/trials/rc_calibration.py from the routed database and\n")
+        out.write(f"# extraction of {os.environ['RUN']}: {len(names)} signal nets,\n")
+        out.write(f"# total capacitance within {100 * cap_error:+.1f}%, resistance within {100 * res_error:+.1f}%.\n")
+        out.write("# Units are kohm and fF per um, and kohm per cut.\n")
+        for layer, r, c in zip(LAYERS, res_per_um, cap_per_um):
+            out.write(f"set_layer_rc -layer {layer} -resistance {r / 1e3:.4e} -capacitance {c:.4e}\n")
+        for via, r in zip(VIAS, res_per_via):
+            out.write(f"set_layer_rc -via {via} -resistance {r / 1e3:.4e}\n")
+
+
+main()
