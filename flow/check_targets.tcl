@@ -174,7 +174,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   # the frozen netlist and a budget for port, tree, repair and hold cells,
   # and placement is held to the budget.
   note [format "standard cells %d, placed %d" $cells $placed]
-  set cell_limit 96000
+  set cell_limit 95000
   target placed_cells $placed $cell_limit [expr {$placed == $cells && $placed <= $cell_limit}]
 
   # OUTLINE

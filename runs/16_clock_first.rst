@@ -147,3 +147,8 @@ routed its block from 49,096 markers to 0 in nine iterations (11,900,
 9,340, 629, 160, 107, 92, 28, 28, 0). The route was converging, more
 slowly at the end; it was neither finished nor extracted, so the trial has
 no routed timing. The next sign-off run of HEAD's flow gives both.
+
+The sign-off run of 6473c0f ran this stage from a clean checkout and
+routed its result (record Sign-off run with the clock routed first): the
+stage gave trial J's figures, and the route stage went from 52,161
+markers to 8, which the ECO stage's new route took to 0.

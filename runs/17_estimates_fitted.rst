@@ -17,7 +17,9 @@ The global-route estimate with the platform's layer values misses the
 extraction by a factor of eight in failing endpoints. The groute-stage
 database was timed on its own global-route estimates and on the routed
 block's extraction read onto the same netlist (the route stage adds only
-fill), in one session each (``runs/trials/rc_correlation.tcl``):
+fill), in one session each (``runs/trials/rc_correlation.tcl``; the rows
+came from earlier forms of that script, and the script as committed gave
+the fitted row again to the picosecond):
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +41,9 @@ fill), in one session each (``runs/trials/rc_correlation.tcl``):
      - -105.0 ps (600)
      - 4,936 and 184
 
-The total net capacitance of the global-route estimate was within 4.3% of
-the extraction's, so the routes' lengths agree; the wires' values per
-micron do not. ``scripts/rc_calibration.py`` reads every signal net's
+The total net capacitance of the global-route estimate came within 4.3% of
+the extraction's, but the estimate's values per micron are the platform's,
+fitted to other designs. ``runs/trials/rc_calibration.py`` reads every signal net's
 routed length on each layer and its via count from the routed database,
 and its total capacitance and resistance from the extraction, and fits one
 capacitance and resistance per micron for each layer and one resistance
@@ -116,10 +118,14 @@ first row is that stage, timed on the fitted values with
 - K: fitted values, then ``repair_design`` and the setup repair. K used an
   earlier fit of the same extraction that counted each via one layer too
   high; its layer values are within 1.2 ohm/um and 0.001 fF/um of the
-  committed ones, and its vias within 4 ohm.
-- M: hold repair on trial K's result, in a session of its own, with the
-  enable of scan freed, a 5 ps hold margin and a 5 ps setup margin: 21
-  hold buffers, 30 s.
+  committed ones, and its vias within 7 ohm. Trial K's checkout took its
+  values from an environment variable, as did trial M.
+- M (``runs/trials/hold_at_groute.tcl``, on trial K's values): hold
+  repair on trial K's result, in a session of its own, with the enable of
+  scan freed, a 5 ps hold margin and a 5 ps setup margin: 21 hold
+  buffers, 30 s. It could not mend the worst hold check in shift,
+  ``scan_en`` to ``u_axi_reset.reset_out_n/SE`` at -47.0 ps, within its
+  margins.
 - N: the diff without the scan flops' sizing: the fitted values of
   runs/trials/rc_calibration.tcl, ``repair_design``, setup repair, hold
   repair.
@@ -233,6 +239,41 @@ nets are routed as if alone. That is the cause proposed above for K's
 markers and for N2's loss under a congestion-aware route, seen from the
 other side; neither observation measures the usage directly.
 
+Repair in rounds
+----------------
+
+Trial U took trial N2's netlist routed again globally with congestion
+iterations (the database of ``runs/trials/groute_again.tcl`` above),
+repaired it with the stage's repair step of the diff, and routed the result
+globally again in the same way, each in a session of its own at 4
+threads (47 minutes in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round, fitted estimates
+     - Before
+     - After the quick repair
+     - After a congestion-aware global route
+   * - 1 (trial N2)
+     - -490.8 ps, 3,436 endpoints (trial J's signal route)
+     - -84.9 ps, 6 endpoints, TNS -115 ps
+     - -180.6 ps, 289 endpoints, TNS -9,993 ps; 875 slew misses
+   * - 2 (trial U)
+     - -180.6 ps, 291 endpoints
+     - -89.0 ps, 5 endpoints, TNS -244 ps; 415 repeaters, 14 buffers, 162
+       cells resized, 4 hold buffers
+     - **-124.2 ps**, 91 endpoints, TNS -1,070 ps; 318 slew and 14
+       capacitance misses; SS and FF hold met
+
+The second round added a fifth of the cells that the first did, and the
+congestion-aware route took back 35 ps of it where it took 96 ps of the
+first. Against the stage of 6473c0f on the same estimate (-135.4 ps on
+1,134 endpoints, 4,043 slew misses), the two rounds end 11 ps better in
+setup, with a twelfth of the failing endpoints and a thirteenth of the
+slew misses, on a route that the router made with every net's usage. None of
+this was routed in detail.
+
 Result
 ------
 
@@ -242,6 +283,6 @@ capacitance misses and most of setup at global route, but on guides that
 the detailed route did not keep and that a congestion-aware global route
 lengthens by as much as the whole repair gains. The flow of 6473c0f stays.
 A repair whose reroutes see the other nets' tracks is too slow in the
-signal route's session. What is left to try is a congestion-aware global
-route after each round of the quick repair, with the next round on its
-result, until the route no longer takes back what the repair gains.
+signal route's session. Rounds of the quick repair, each followed by a
+congestion-aware global route (trial U), lose less each round; the next
+step is a third round and a detailed route of the result.

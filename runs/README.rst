@@ -451,6 +451,16 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - clock nets 0 after 3 iterations; signal nets not routed
      - not counted
      - Clock routed first
+   * - sign-off run with the clock routed first
+     - 6473c0f
+     - ``make signoff`` from a clean checkout, uninterrupted, 4 h 38 min
+     - -356.2 (sign-off, SS); -184.1 before the ECO stage
+     - -75,210 (sign-off, SS)
+     - func met at SS, TT and FF; shift -22.2, -10.6, -8.7 (sign-off)
+     - 0 at the global-route and ECO stages
+     - 8 markers after the route stage, 0 after the ECO stage; DRC and LVS clean
+     - 96,384
+     - Sign-off run with the clock routed first
    * - trials K, N and N2: fitted estimates, slew, capacitance and hold repaired at global route
      - 6473c0f with runs/trials/groute_repair_on_routes.diff (N2; N without the scan flops' sizing, K with an earlier fit), trial J's signal-routed database
      - global-route stage's repair and timing steps
@@ -477,6 +487,16 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - -575.6 before repair (fitted estimates)
      - -369,786 before repair
      - FF -6.3 (126) before repair
+     - 0
+     - not routed
+     - not counted
+     - Estimates fitted to the extraction
+   * - trial U: a second round of the repair after a congestion-aware global route
+     - 6473c0f with runs/trials/groute_repair_on_routes.diff, trial N2's netlist routed again globally (runs/trials/groute_again.tcl)
+     - repair and timing steps, global route again
+     - -180.6 before, -89.0 after repair, -124.2 after the global route (fitted estimates)
+     - -10,009 before, -244 after repair, -1,070 after the global route
+     - SS +20.6, FF +3.3 after the global route
      - 0
      - not routed
      - not counted

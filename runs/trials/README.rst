@@ -106,4 +106,5 @@ global-route estimate. ``groute_again.tcl`` routes a database's nets
 globally again from the start and times the result; ``gr_legal.tcl``
 reroutes the nets of the cells that a reference database lacks;
 ``signal_session.tcl`` routes the signal nets of a clock-routed database
-and times them in the same session (trial S).
+and times them in the same session (trial S), and ``hold_at_groute.tcl``
+repairs hold on a database's global-route estimate (trial M).

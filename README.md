@@ -21,71 +21,58 @@ first floorplan's routed layout is in runs/routed.png.
 
 ## Status
 
-**Release 1.0** is commit b23f704. The block is **not signed
-off**: its release run gave SIGNOFF FAIL, and timing, clocks, slew and
-capacitance stand open. After it, the ECO stage keeps the clock wires when
-it routes the block again (537c2bd). An uninterrupted `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--record` of 537c2bd from a clean checkout with
-an empty HOME (3 h 13 min; runs, Sign-off run with the clock wires kept)
-gave **SIGNOFF FAIL depth_convert (not signed off): 24 passed; failed:
-slack; open: clocks, electrical**, failing only on two pending rows (hold
-at SS and TT in func) that no longer had a miss under them. It is not a
-release; its figures are in the table's last column, runs/signoff.csv is
-its record, and the pending list is renewed to its misses: with it,
-`signoff run` on the same build folder gives **SIGNOFF OPEN** (25 passed;
-open: slack, clocks, electrical). Every own script passed but
-`check-targets` (placed cells).
+**Release 1.0** is commit b23f704. The block is **not signed off**:
+timing, clock-pin slew, slew and capacitance, and the placed-cell budget
+stand open.
 
-After that run, trials on its databases. HEAD's flow is 537c2bd's but for
-the global-route stage, which now routes the clock nets first (trial H
-below, checked as a stage by trial J), and comments in flow/eco.tcl; no
-sign-off run has run HEAD's flow yet:
+The last sign-off run is an uninterrupted `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` of 6473c0f from a clean checkout with an empty
+HOME (4 h 38 min; runs, Sign-off run with the clock routed first). Its
+flow is HEAD's: the commits after it add records, trial scripts, the
+renewed pending list, and hold the placed-cell check to the plan's
+95,000 cells, where it held 96,000. The run gave **SIGNOFF FAIL
+depth_convert (not signed off): 24 passed; failed: slack, clocks; open:
+electrical**, failing only on two pending rows, hold at FF in func and
+the port skew of clk, under which nothing failed any more. Its figures are
+in the table's last column and runs/signoff.csv is its record. With the
+pending list renewed to its misses, `signoff run` on the same build folder
+gives **SIGNOFF OPEN** (25 passed; open: slack, clocks, electrical),
+so every miss is listed with its cause (runs/clock_first_signoff.txt).
+Every own script passed but `check-targets` (placed cells).
 
-- Three ways for the ECO stage to keep the routes that its repair was
-  timed on (runs, ECO route in the kept guides): routing the changed nets
-  around the kept wires sent them on detours (SS setup -591.1 ps after the
-  route); routing them as if alone in the kept guides of the other nets
-  left a detailed route that did not converge (42,869 markers after three
-  iterations); critical nets first in the global route changed nothing.
-  Two `make signoff` runs of the first two changes were stopped in their
-  route stages once the trials had shown this.
-- The clock nets routed alone, globally and in detail, before the signal
-  nets (runs, Clock routed first, trial H): the feed of leaf 3 routes in
-  156.5 um instead of 287.7 um, and at global route after repair SS setup
-  is -63.1 ps (against -164.7 ps on the sign-off run) and FF hold -16.2
-  ps (against -97.6 ps). The global-route stage now does this. The
-  trial's detailed route was stopped at 54 markers after ten iterations,
-  unfinished and not timed.
+Against the sign-off run of 537c2bd, routing the clock nets first, alone,
+globally and in detail (runs, Clock routed first) closed the port skew
+(173 ps against 50 before) and hold in func at every corner (-20.4 ps at
+FF before), and brought the routed block before the ECO stage from
+-236.4 to -184.1 ps of SS setup and from -105.0 to -45.2 ps of FF hold.
+The ECO stage's new signal route again undid its setup repair, from
+-52.2 ps on estimates to -356.2 ps, worse than on the earlier run
+(-288.6 ps).
+
+Trials after the run (runs, Estimates fitted to the extraction), none of
+them taken into the flow:
+
+- Layer values fitted to the routed block's own extraction bring the
+  global-route estimate within 44 ps of the extraction in SS setup and
+  within 4% in failing endpoints (1,125 against 1,164; 148 with the
+  platform's values). On them, the stage of 6473c0f reads -135.4 ps on
+  1,134 endpoints at global route, not -63.1 ps on 20.
+- Repairing slew, capacitance and hold on that estimate, with the scan
+  flops free to be sized up, reaches -84.9 ps on 6 endpoints and clears
+  the slew misses at global route. But the resizer's reroutes there
+  appear not to see the other nets' tracks: the detailed route began at 115,197
+  markers, twice the stage's, and a congestion-aware global route of the
+  same netlist read -180.6 ps. A second round of the repair on that route
+  lost only 35 ps to the next congestion-aware route (-124.2 ps on 91
+  endpoints, 318 slew misses). Repair in rounds is the next change to
+  route in detail.
 
 Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
-HOME (2 h 59 min; runs, Release run). The commits from fbb9422 to the
-release commit change records, documents, runs/signoff.csv (written by that
-run) and the pending list only; the flow, RTL, constraints and sign-off
-configuration of release 1.0 are those of fbb9422. The hand-off views are that run's, built by its `make signoff`
-from its final database.
-
-- The run's verdict: **SIGNOFF FAIL depth_convert (not signed off): 24
-  passed; failed: slack, record; open: clocks, electrical**. Every own
-  script passed but `check-targets` (placed cells 97,158 against the plan's
-  96,000). `slack` failed on setup at TT, which had no pending row, and
-  `record` on the pending row that the run's own `--record` had made
-  stale. With the pending list renewed to this run's misses, `signoff run`
-  on the same build folder gives **SIGNOFF OPEN** (26 passed; open:
-  slack, clocks, electrical), so every miss is listed with its cause.
-- Closed in this run: detailed routing of the block and of its ECO stage
-  to zero markers, DRC clean beyond the 64,352 stock markers, LVS clean,
-  the netlist proved equal to the RTL, gate-level simulation, scan shift on
-  all 8 chains, no net over a macro, IR drop 1.77% (VSS) and 0.81% (VDD),
-  power 62.8 mW at TT, coverage 100% and 100%, mutants 96.7% and 90%, the
-  views read back.
-- The ECO stage now routes the repaired block again from the start and
-  finishes (47 minutes of detailed routing to zero markers, where routing
-  only the changed nets had 2,396 markers after twelve iterations). But the
-  new route undoes most of the repair that was made on the old wires: SS
-  setup went from -236.4 ps before the stage to -45.3 ps on estimates and
-  -364.1 ps after the new route; hold from -105.0 ps to +5.0 ps and back
-  to -144.0 ps at FF; slew misses fell from 4,936 to 2,149 at SS.
+HOME (2 h 59 min; runs, Release run), which gave **SIGNOFF FAIL** (24
+passed; failed: slack, record; open: clocks, electrical); its
+flow, RTL, constraints and sign-off configuration are those of fbb9422,
+and its hand-off views are that run's.
 
 Closed:
 
@@ -110,37 +97,32 @@ Closed:
   views and their read-back check (a moved pin and scaled arcs are seen to
   fail it), the integration notes, and release 1.0
 
-Open, with the figures of the sign-off run of 537c2bd (best routed figure
+Closed by the sign-off run of 6473c0f, beyond the list above: hold in func
+at SS, TT and FF (+14.0 and +2.7 ps at SS and FF after the ECO stage), and
+the port skew of clk at every corner.
+
+Open, with the figures of the sign-off run of 6473c0f (best routed figure
 where it differs):
 
-- setup at SS: -288.6 ps on 469 endpoints (best routed -236.4 ps, the
+- setup at SS: -356.2 ps on 1,005 endpoints (best routed -184.1 ps, the
   same run before its ECO stage); the sequencer's track counter in the
-  south-east, launched at 481 ps, through 19 gates to the L2 port's
-  credits, captured at 410 ps; the failing paths hold 7 to 28 cells, the
-  deepest from the sequencer to the north-west and the staging registers,
-  and the largest groups run from the staging registers to the L2 port
-  (97 endpoints) and within lane 1 (109); at TT
-  -23.0 ps on 1 endpoint; FF passes;
-- output setup at SS: -49.0 ps on 14 outputs, from
-  `u_port_reset.reset_out_n` to `l2_req_valid`;
-- hold: met in func at SS and TT; -20.4 ps at FF (9 endpoints: `rst_n` to
-  `u_port_reset.reset_out_n`, and the swizzle's token hops at -13.9 ps);
-  in shift -8.3, -4.8 and -20.4 ps at SS, TT and FF (`scan_en` to the pass
-  registers);
-- port skew of clk: 173 ps at SS against 50, on `u_port_reset.reset_out_n`;
-  clock-pin slew at TT: 91.2 ps against 60 on 10 pins; clk skew 282.6 ps at
-  SS: the net that feeds leaf 3 and its copies (`clknet_4_0__leaf_clk_regs`)
-  runs 288 um and has 469 ps of slew; every clock net with more than 80 ps
-  of slew has loads 68 to 110 um from its driver. Repeaters for such loads
-  (trial F) cut that net to 90 ps and the port register's lateness from 180
-  to 73 ps, but made setup worse and were not taken;
-- slew and capacitance: 2,006 and 39 pins at SS;
-- placed cells: 97,158 against the plan's budget of 96,000;
-- setup at global route: -164.7 ps after repair against the goal of
-  -50 ps (-63.1 ps with the clock routed first, trials H and J, which
-  HEAD's global-route stage does; not yet through a sign-off run).
-- HEAD's flow has not been through `make signoff`; the next sign-off run
-  (about 3 h 15 min at 8 threads) gives its figures.
+  south-east, launched at 460 ps, through 19 gates to the L2 port's
+  credits, captured at 396 ps; at TT -66.2 ps on 4 endpoints; FF passes;
+- output setup at SS: -71.4 ps on 2 outputs, from
+  `u_l2_port.u_return.g_entry[0].data[225]` to `scan_out[3]`;
+- hold in shift: -22.2, -10.6 and -8.7 ps at SS, TT and FF, from
+  `scan_en` to the scan-enable pins of `u_axi_reset.reset_out_n` and the
+  pass registers;
+- clock-pin slew at TT: 81.4 ps against 60 on 9 pins of lane 0's result
+  registers, whose leaf net spans 68 um; clk skew 180.8 ps at SS
+  (`make check-targets`);
+- slew and capacitance: 2,221 and 34 pins at SS (4,613 and 182 on the
+  routed block before the ECO stage);
+- placed cells: 96,384 against the plan's budget of 95,000;
+- setup at global route: -63.1 ps after repair on the platform's layer
+  values, -135.4 ps on the values fitted to the extraction, against the
+  goal of -50 ps;
+- the ECO stage's full re-route, which undoes its setup repair.
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
@@ -152,35 +134,36 @@ failing test, written in its commit.
 Figures come from three runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
 sign-off). The release run ran fbb9422 from a clean checkout (runs,
-Release run), and the sign-off run of 537c2bd, whose flow is HEAD's but
-for the global-route stage's clock route and comments, did the same
-(runs, Sign-off run with the clock wires kept); their columns hold the
-sign-off command's figures, or the named own script's.
+Release run), and the sign-off run of 6473c0f, whose flow is HEAD's, did
+the same (runs, Sign-off run with the clock routed first); their columns
+hold the sign-off command's figures, or the named own script's. The
+figures of the sign-off run of 537c2bd are in its record (runs, Sign-off
+run with the clock wires kept).
 
-| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) | Sign-off run (537c2bd) |
+| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) | Sign-off run (6473c0f) |
 |---|---|---|---|---|
-| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair | -288.6 ps, 469 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps | -23.0 ps (1 endpoint) and met |
-| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs | -49.0 ps on 14 outputs |
-| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) | func: met, met and -20.4 ps; shift: -8.3, -4.8 and -20.4 ps |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers | 173 ps at SS on 8 registers |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins | 91.2 ps on 10 pins |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS | 2,006 slew and 39 capacitance misses at SS |
+| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair | -356.2 ps, 1,005 endpoints; -184.1 ps before the ECO stage; -63.1 ps at global route after repair (-135.4 ps on fitted layer values) |
+| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps | -66.2 ps (4 endpoints) and met |
+| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs | -71.4 ps on 2 outputs |
+| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) | func: met at all three (+14.0, +11.1, +1.6 ps); shift: -22.2, -10.6 and -8.7 ps |
+| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers | met at every corner |
+| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins | 81.4 ps on 9 pins |
+| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS | 2,221 slew and 34 capacitance misses at SS |
 | nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) |
-| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage | 2,343 after the tree, 902 more in the ECO stage |
+| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage | 2,343 after the tree, 198 more in the ECO stage |
 | expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 | 8 |
 | texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 | 10 |
 | re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) | 13 |
-| placed cells | about 50,000; plan budget 96,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` | 97,158 (86,819 at synthesis), `make check-targets` |
-| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` | 4.67%, `make check-targets` |
+| placed cells | about 50,000; plan budget 95,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` | 96,384 (86,819 at synthesis) against the plan's 95,000, `make check-targets` |
+| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` | 4.13%, `make check-targets` |
 | starting utilization | 48% | 48.00% | 48.06% | 48.06% |
 | outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same | the same |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out | 536 of 536 in the band, +112.2 ps in, +290.5 ps out |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out | 536 of 536 in the band, +127.4 ps in, +282.9 ps out |
 | exceptions on register-file paths | none | none | none | none |
 | routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only |
 | routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers | 0 markers |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean | DRC clean beyond the 60,060 stock markers of the windows run, LVS clean |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW | 1.46% (10.2 mV, VSS) and 0.81% (VDD) at 62.7 mW |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean | DRC clean beyond the 59,775 stock markers of the windows run, LVS clean |
+| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW | 1.22% (8.5 mV, VSS) and 0.83% (VDD) at 62.6 mW |
 | RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% | 96.7%, 90% |
 | netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal | proved equal |
@@ -222,7 +205,7 @@ It installs pytest and runs `make ci`: the model's unit tests, `signoff run
 --only lock,design,bench,coverage,mutants` (coverage must reach 90% of lines
 and branches), `make lanes` and `make reset-sweep`, the flow through global
 placement with its checks (`make ci-place`), and `signoff run --early` on the
-placed database. It takes about 14 minutes (856 s at d7fe139).
+placed database. It takes about 15 minutes (948 s at a1f8df9).
 
 `make lanes` builds the testbench at LANES 4 and 8 and runs the sign-off runs
 and six more seeds at each, on the RTL alone, in two to three minutes at 4
@@ -233,7 +216,10 @@ threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
 `signoff run signoff/depth_convert.toml` beside the own scripts: 2 h 59 min
 at 8 threads on the release run (synthesis to a routed database 81 minutes,
 the ECO stage 65 minutes, the final stage, GDS and sign-off 33 minutes),
-3 h 13 min on the sign-off run of 537c2bd, about 21 GB at its peak in
+3 h 13 min on the sign-off run of 537c2bd, 4 h 38 min on that of 6473c0f
+(synthesis to global route 41 minutes, the route stage 125 minutes, of
+which the detailed router's last 23 iterations held 8 to 10 markers, the
+ECO stage 77 minutes, the rest 35 minutes), about 21 GB at its peak in
 detailed routing. The own scripts are `make
 scan-sim` (every chain shifted in Verilator on the final netlist), `make
 xcheck` (no control output unknown after reset, in Icarus), `make
@@ -282,7 +268,10 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   slew misses halved (runs, Release run). With the clock wires kept, as the
   stage now does, the same repair came out at -288.6 ps of setup and
   -13.9 ps of hold (trial C, and the sign-off run of 537c2bd figure for
-  figure); setup still falls because the signal route differs. Keeping the
+  figure), and with the clock routed first the stage's hold repair now
+holds (+2.7 ps at FF on the sign-off run of 6473c0f); setup still falls
+because the signal route differs, from -52.2 ps on estimates to -356.2
+ps on that run. Keeping the
   unchanged signal wires as well stopped the detailed router in its second
   iteration with DRT-1231, a pin of a kept net without an access point
   (runs, Sign-off run with the clock wires kept, trial D). Keeping the
@@ -290,12 +279,26 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   the changed nets around the kept wires sent them on detours, and one
   that routed them as if alone left a detailed route that did not converge
   (runs, ECO route in the kept guides). Most of its
-  added cells are
-  slew buffers (1,220 of 2,124), because slew is repaired on placement
-  estimates before global routing, and those underestimate the routed wire
-  of the long nets: on the fourth pass 12 slew misses on estimates became
-  4,936 on extraction, mostly nets of 60 to 150 um driven by x1 flops and
-  buffers.
+  added cells are slew buffers (1,193 of 1,391 on the sign-off run of
+  6473c0f), because slew is repaired on placement estimates before global
+  routing, and those underestimate the routed wire of the long nets: on
+  the fourth pass 12 slew misses on estimates became 4,936 on extraction,
+  mostly nets of 60 to 150 um driven by x1 flops and buffers. Repairing
+  them on the global-route estimate instead gave routes that the detailed
+  router could not keep (runs, Estimates fitted to the extraction).
+- The platform's layer values make the global-route estimate optimistic
+  for this block: on the sign-off run of 537c2bd it saw 148 failing setup
+  endpoints where the extraction of the routed block saw 1,164. The flow's
+  own stage reports at global route are read on those values; the record
+  Estimates fitted to the extraction gives the same figures on fitted
+  ones.
+- In a session that reads the guides from the database, the resizer's
+  reroutes appear to route each net without the other nets' usage: a
+  repair there took 6 minutes, where in the signal route's session it had
+  not finished after 20, and its routes could take full tracks. The
+  global-route stage repairs setup in such a session; with the 2,000 and
+  more repeaters of the trials the detailed route started at twice the
+  markers (runs, Estimates fitted to the extraction).
 - The clock tree is balanced on placement estimates, and on global-route
   parasitics its arrivals grow by 7 to 159 ps, by region: the trunk
   wanders along the north edge of the macro row, and one leaf in the
