@@ -4,10 +4,10 @@ Sign-off run with the clock routed first
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean checkout
 of 6473c0f in a build folder of its own, with an empty HOME, started at
 14:04 UTC and uninterrupted. 6473c0f differs from 537c2bd in the
-global-route stage only, which routes the clock nets first, alone,
-globally and in detail (record Clock routed first). The trials of the
-record Estimates fitted to the extraction ran beside it, at 2 to 6
-threads. It is not a release: release 1.0 stays b23f704.
+global-route stage and in comments of the ECO stage only; the stage
+routes the clock nets first, alone, globally and in detail (record Clock
+routed first). The trials of the record Estimates fitted to the
+extraction ran beside it, at 2 to 6 threads. It is not a release: release 1.0 stays b23f704.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +24,12 @@ threads. It is not a release: release 1.0 stays b23f704.
    * - route stage
      - 125 min
      - 52,161 markers after the initial route, then 7,361, 4,899, 768,
-       257, 176, 115, 91, 91, 37 and 37, and 8 from the 41st iteration to
-       the last (64th): shorts of two repair nets (``net6084``,
-       ``net6097``) on M4 along the north edge of the macros S0 and C0,
-       against the macros and the supply straps. The ECO stage routes
-       every signal net again, so they do not reach the final layout.
+       257, 176, 115, 91, 91, 37 and 37 after ten iterations, and 8 from
+       the 40th iteration to the 52nd, the last: shorts of two repair nets
+       (``net6084``, ``net6097``) on M4 along the north edge of the
+       staging macros of bank 0 half 1 and bank 1 half 0, against the
+       macros and the supply straps. The ECO stage routes every signal net
+       again, so they do not reach the final layout.
    * - ECO stage
      - 77 min
      - see below

@@ -98,7 +98,7 @@ Closed:
   fail it), the integration notes, and release 1.0
 
 Closed by the sign-off run of 6473c0f, beyond the list above: hold in func
-at SS, TT and FF (+14.0 and +2.7 ps at SS and FF after the ECO stage), and
+at SS, TT and FF (+14.0, +11.1 and +1.6 ps), and
 the port skew of clk at every corner.
 
 Open, with the figures of the sign-off run of 6473c0f (best routed figure
@@ -218,7 +218,7 @@ at 8 threads on the release run (synthesis to a routed database 81 minutes,
 the ECO stage 65 minutes, the final stage, GDS and sign-off 33 minutes),
 3 h 13 min on the sign-off run of 537c2bd, 4 h 38 min on that of 6473c0f
 (synthesis to global route 41 minutes, the route stage 125 minutes, of
-which the detailed router's last 23 iterations held 8 to 10 markers, the
+which the detailed router's last 32 iterations held 8 to 10 markers, the
 ECO stage 77 minutes, the rest 35 minutes), about 21 GB at its peak in
 detailed routing. The own scripts are `make
 scan-sim` (every chain shifted in Verilator on the final netlist), `make
