@@ -19,7 +19,7 @@ database was timed on its own global-route estimates and on the routed
 block's extraction read onto the same netlist (the route stage adds only
 fill), in one session each (``runs/trials/rc_correlation.tcl``; the rows
 came from earlier forms of that script, and the script as committed gave
-the fitted row again to the picosecond):
+the fitted row and the extraction row again to the picosecond):
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,6 @@
 # database (REF) lacks for rerouting, reroutes those nets with congestion
 # iterations and writes the result to OUT.odb.
 source flow/setup.tcl
-source flow/timing_summary.tcl
 set ref_db [odb::dbDatabase_create]
 odb::read_db $ref_db $::env(REF)
 set old {}
@@ -20,25 +19,22 @@ puts "== guides as read"
 global_route -start_incremental -congestion_iterations 0 -allow_congestion
 global_route -end_incremental -congestion_iterations 0 -allow_congestion -verbose
 set block [ord::get_db_block]
+set new_pins {}
 set dirty {}
 foreach inst [$block getInsts] {
   if {[dict exists $old [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend new_pins $iterm $net
     dict set dirty [$net getName] 1
   }
 }
 puts "== nets of new cells: [dict size $dirty]"
 global_route -start_incremental -congestion_iterations 30 -allow_congestion
-foreach inst [$block getInsts] {
-  if {[dict exists $old [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
+foreach {iterm net} $new_pins {
+  $iterm disconnect
+  $iterm connect $net
 }
 global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
 write_db $::env(OUT).odb

@@ -8,8 +8,7 @@ read_db $::env(DB)
 read_timing_views {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/depth_convert_func.sdc
-source $::platform/setRC.tcl
-set_wire_rc -clock -layer M5
+read_parasitic_estimates
 if {[info exists ::env(LAYER_RC)]} {
   source $::env(LAYER_RC)
 }
