@@ -38,6 +38,30 @@ set dbu [$block getDbUnitsPerMicron]
 read_timing_views $corner
 set_thread_count $threads
 
+# PARASITICS
+# Estimates from placement serve development on an unrouted database only,
+# so the report says which was used. They are read before the SDC and again
+# after it (read_sdc_on_parasitics in setup.tcl).
+proc read_parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+      error "SPEF $::env(SPEF) does not exist"
+    }
+    read_spef $::env(SPEF)
+    set source "parasitics $::env(SPEF)"
+  } elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+    read_parasitic_estimates
+    estimate_parasitics -placement
+    set source "parasitics estimated from placement, for development only"
+  } else {
+    error "no SPEF given"
+  }
+  if {![info exists ::parasitics_noted]} {
+    note $source
+    set ::parasitics_noted 1
+  }
+}
+
 # EXCEPTION CAPTURE
 # Each exception command is wrapped while the SDC is read, so that its
 # objects are seen as OpenSTA resolved them, together with the SDC line.
@@ -60,34 +84,20 @@ proc ::set_max_transition {args} {
 }
 
 # The tree is built, so the SDC propagates the clocks and counts the port
-# budgets from the mean register arrival.
+# budgets from the mean register arrival, with the parasitics in place.
 set ::clock_tree_built 1
 set sdc_file constraints/${design}_$mode.sdc
-read_sdc $sdc_file
+read_sdc_on_parasitics $sdc_file read_parasitics
 foreach command [concat $exception_commands set_max_transition] {
   rename ::$command {}
   rename ::sdc_$command ::$command
 }
-
-# PARASITICS
-# Estimates from placement serve development on an unrouted database only,
-# so the report says which was used.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  if {![file exists $::env(SPEF)]} {
-    error "SPEF $::env(SPEF) does not exist"
-  }
-  read_spef $::env(SPEF)
-  note "parasitics $::env(SPEF)"
   sta::redirect_string_begin
   report_parasitic_annotation
   note [string trim [sta::redirect_string_end]]
-} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
-  read_parasitic_estimates
-  estimate_parasitics -placement
-  note "parasitics estimated from placement, for development only"
-} else {
-  error "no SPEF given"
 }
+
 
 proc instance_path {module} {
   set found {}

@@ -75,10 +75,10 @@ clock_tree_synthesis \
 # hop stays between flops of one leaf.
 lassign [split_leaves $block] split_count copy_count
 puts "Split $split_count leaves across regions with $copy_count copies"
+puts "Split [split_long_leaves $block 60.0 8] leaves longer than 60 um"
 
 set ::clock_tree_built 1
-read_sdc constraints/depth_convert_func.sdc
-estimate_parasitics -placement
+read_sdc_on_parasitics constraints/depth_convert_func.sdc {estimate_parasitics -placement}
 puts "Chains of [restitch_by_leaf $block] flops"
 estimate_parasitics -placement
 

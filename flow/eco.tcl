@@ -28,14 +28,11 @@ proc read_extraction {spef} {
 # a register whose early arrival at SS is 437.3 ps, where sign-off, which
 # reads the extraction first, picks one at 399.1 ps; the 38 ps hid the hold
 # miss from scan_en and part of the output setup miss to scan_out[3] on the
-# sign-off run of 2ad924b. The extraction is read again after the SDC, as
-# sign-off does, so that the port nets take the SDC's loads.
+# sign-off run of 2ad924b.
 proc read_timing {spef} {
   read_timing_views {SS FF}
-  read_extraction $spef
   set ::clock_tree_built 1
-  read_sdc constraints/depth_convert_func.sdc
-  read_extraction $spef
+  read_sdc_on_parasitics constraints/depth_convert_func.sdc [list read_extraction $spef]
 }
 
 # The kit's rules hold one RC corner, which serves SS and FF.

@@ -5,8 +5,6 @@ set reports $out/reports
 file mkdir $reports
 read_db $flow_dir/eco/$design.odb
 read_timing_views {SS FF}
-set ::clock_tree_built 1
-read_sdc constraints/depth_convert_func.sdc
 set_thread_count $threads
 source flow/timing_summary.tcl
 
@@ -42,8 +40,11 @@ foreach corner {SS TT FF} {
 }
 
 # TIMING
-read_spef -corner SS $out/$design.SS.spef
-read_spef -corner FF $out/$design.FF.spef
+set ::clock_tree_built 1
+read_sdc_on_parasitics constraints/depth_convert_func.sdc {
+  read_spef -corner SS $out/$design.SS.spef
+  read_spef -corner FF $out/$design.FF.spef
+}
 timing_summary $reports/timing.final.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.final.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.final.rpt

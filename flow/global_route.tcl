@@ -35,7 +35,7 @@ switch $step {
 }
 read_timing_views {SS FF}
 set ::clock_tree_built 1
-read_sdc constraints/depth_convert_func.sdc
+set sdc_file constraints/depth_convert_func.sdc
 read_parasitic_estimates
 set_dont_use $dont_use_cells
 set_thread_count $threads
@@ -59,7 +59,7 @@ release_fences [ord::get_db_block] pass_stage
 # capacitance and long wires are repaired here on placement estimates, and
 # legalized once; timing is repaired on the routed estimates below. The ECO
 # stage repairs slew and capacitance again on extracted parasitics.
-estimate_parasitics -placement
+read_sdc_on_parasitics $sdc_file {estimate_parasitics -placement}
 repair_design
 detailed_placement -max_displacement {2000 400}
 
@@ -121,7 +121,7 @@ proc lock_clock_cells {block} {
 
 if {$step eq "timing"} {
   global_route_layers
-  estimate_parasitics -global_routing
+  read_sdc_on_parasitics $sdc_file {estimate_parasitics -global_routing}
   timing_summary $reports/timing.repair.rpt
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.groute.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.groute.rpt
@@ -151,7 +151,7 @@ exit
 }
 
 global_route_layers
-estimate_parasitics -global_routing
+read_sdc_on_parasitics $sdc_file {estimate_parasitics -global_routing}
 timing_summary $reports/timing.groute.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.before_repair.rpt
 

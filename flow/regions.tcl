@@ -336,6 +336,81 @@ proc split_leaves {block} {
   return [list $leaves $copies]
 }
 
+# LONG LEAVES
+# A leaf whose flops spread further than the limit, as a sum of the sides of
+# their box, is split in two along the longer side at the median flop: the
+# leaf buffer moves to the middle of one half, and a copy on the same input
+# drives the other half from its middle. On the sign-off run of 78f1fc9 the
+# leaf of the g_lane[0] result registers, a BUFx8 driving 21 flops across
+# 92 by 15 um, gave 79.0 ps of clock-pin slew at TT against the limit of 60.
+# Leaves that drive a macro or a clock gate are left alone, since the tree
+# stage sets the SRAM clock taps ahead of their registers on purpose.
+proc split_long_leaves {block limit min_sinks} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($limit * $dbu)}]
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set sink [$load getInst]
+      if {![[$sink getMaster] isSequential] || [[$sink getMaster] isBlock]
+          || [string match ICG* [[$sink getMaster] getName]]} {
+        set loads {}
+        break
+      }
+      lassign [$sink getLocation] x y
+      lappend loads [list $x $y $load]
+    }
+    if {[llength $loads] < $min_sinks} continue
+    set xs [lmap item $loads {lindex $item 0}]
+    set ys [lmap item $loads {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit} continue
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    set name [$inst getName]_far
+    set copy [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $net
+    foreach item $far {
+      set load [lindex $item 2]
+      $load disconnect
+      $load connect $net
+    }
+    foreach {buffer group} [list $inst $near $copy $far] {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    set fence [[[lindex $far 0 2] getInst] getGroup]
+    if {$fence ne "NULL"} {
+      $fence addInst $copy
+    }
+    puts [format "Long leaf %s: %d flops over %.1f by %.1f um, %d moved to %s" [$inst getName] \
+        [llength $loads] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [llength $far] $name]
+    incr split
+  }
+  return $split
+}
+
 # PORT BUFFERS
 # A port buffer joins the fence that reaches within a few microns of its
 # pin, so the L2 buffers stay beside their pins on the west edge instead of

@@ -82,3 +82,17 @@ proc read_parasitic_estimates {} {
   # clock tree is routed.
   set_wire_rc -clock -layer M5
 }
+
+# CONSTRAINTS ON PARASITICS
+# The SDC picks the register nearest the mean clock arrival as the reference
+# of its port budgets when it is read, so the clock wires' parasitics must
+# be in place by then, as in sign-off, which reads its extraction first.
+# Read before them, the ECO stage picked a register whose early arrival at
+# SS was 38 ps later than that of sign-off's (runs, Vt swap after routing).
+# The parasitics are read or estimated again after the SDC, so that the
+# port nets take its loads.
+proc read_sdc_on_parasitics {sdc parasitics} {
+  uplevel 1 $parasitics
+  read_sdc $sdc
+  uplevel 1 $parasitics
+}
