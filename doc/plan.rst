@@ -627,7 +627,15 @@ sinks of one fence from the same input, so no leaf spans a macro or a fence
 edge. The copies and every other tree cell join the fence of their sinks,
 which keeps a channel's leaf buffers inside the channel, within 10 um of any
 sink there. That short leaf is what holds the clock-pin slew under the kit's
-60 ps at TT, and the leaves are sized to meet it at SS as well.
+60 ps at TT, and the leaves are sized to meet it at SS as well. The
+builder's clusters behind a clock gate can still spread wider: on the
+sign-off run of 78f1fc9 the leaf of the g_lane[0] result registers drove 21
+flops across 92 by 15 um from one BUFx8 and gave 79.0 ps at TT. A leaf of
+at least 8 flops whose box measures more than 60 um (width plus height) is
+therefore split at its median flop along the longer side, the buffer moving
+to the middle of one half and a copy on the same input driving the other
+half from its middle; on the placed database of 6473c0f that splits three
+leaves.
 
 Skew limits come from the hold margin. The shortest register-to-register
 path is a direct scan hop, QN to SI. At FF the flop's clock-to-output is

@@ -329,11 +329,16 @@ ps on that run. Keeping the
   mostly nets of 60 to 150 um driven by x1 flops and buffers. Repairing
   them on the global-route estimate instead gave routes that the detailed
   router could not keep (runs, Estimates fitted to the extraction).
-- Every stage before the ECO stage, the final stage, `check-targets` and
-  the views read the SDC before their parasitics, so the port budgets of
-  the core clock count from a register that sign-off would not pick (38 ps
-  later at SS in the ECO stage of 2ad924b). Only the ECO stage reads its
-  extraction first, since 78f1fc9.
+- Up to 78f1fc9, the tree, global-route and final stages and
+  `check-targets` read the SDC before their parasitics, so the port
+  budgets of the core clock counted from a register that sign-off would
+  not pick (38 ps later at SS in the ECO stage of 2ad924b). The ECO stage
+  reads its extraction first since 78f1fc9, and every stage reads the SDC
+  on its parasitics since 0417760: on the final database of the sign-off
+  run of 78f1fc9 the final stage's report then gives sign-off's 236
+  failing SS endpoints, where it gave 241. The sign-off runs of 78f1fc9
+  and earlier were made with the old order in every stage before the ECO
+  stage.
 - The platform's layer values make the global-route estimate optimistic
   for this block: on the sign-off run of 537c2bd it saw 148 failing setup
   endpoints where the extraction of the routed block saw 1,164. The flow's
