@@ -122,3 +122,21 @@ nets, a detailed route that runs again after DRT-1231 with the named
 pins' nets unrouted, and the router's ``-min_access_points`` from
 ``MIN_AP``.
 ``flop_swap.tcl`` is the flop trial of that record.
+
+``eco_marker_rounds.tcl`` is trial G2e of the record Constraints on
+parasitics and a second ECO round: on the repaired database of trial G2
+(``FLOW_DIR``/eco), the detailed route of the changed nets with six
+access points a pin, ended after ``ITER`` iterations; the signal nets
+named in the remaining markers then lose their wires and are routed
+again, up to three rounds. It runs with flow/setup.tcl of the trial
+branch of G2 (the ECO stage of 78f1fc9 with ``eco_kept_wires.diff``);
+the extraction and timing that follow are that stage's extract and swap
+steps.
+``eco_second_round.diff`` is trial E3 of the same record, against
+flow/eco.tcl of b54966f: the ECO stage's repair run a second time, on the
+stage's own routed, extracted and swapped database (``E3_DB``,
+``E3_SPEF``), with the changed nets routed globally as if alone around
+every kept wire, the scan-enable and scan-input nets routed again in
+their kept guides, and the detailed route ended after ten iterations,
+the nets of the remaining markers unrouted and routed again, up to three
+rounds.
