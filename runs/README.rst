@@ -541,3 +541,43 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0 after the ECO stage; DRC and LVS clean
      - 96,386
      - Vt swap after routing
+   * - SDC read on parasitics: final stage and ``check-targets`` again on a finished run
+     - 0417760, final and ECO databases of the sign-off run of 78f1fc9
+     - final stage and ``check-targets`` (func and shift at SS)
+     - -412.3 (extraction), 236 endpoints, sign-off's count (241 with the SDC read first)
+     - -30,995 (-31,124 with the SDC read first)
+     - not changed
+     - not run
+     - not run
+     - 96,386
+     - Constraints on parasitics and a second ECO round
+   * - sign-off run of 0417760 (not finished)
+     - 0417760
+     - ``make signoff`` from a clean checkout and an empty build folder; in the route stage's detailed route when recorded
+     - -60.2 at global route after repair (-334.2 before)
+     - -148 at global route after repair
+     - SS -5.8 (2), FF -15.4 (158) at global route after repair
+     - not recorded
+     - 34 markers after 52 iterations of the route stage (8 on the run of 6473c0f)
+     - not counted
+     - Constraints on parasitics and a second ECO round
+   * - trial G2e: kept-wire route in rounds
+     - trial G2's branch (78f1fc9 with runs/trials/eco_kept_wires.diff) and runs/trials/eco_marker_rounds.tcl, G2's repaired database
+     - detailed route, 10 iterations, then one round with 20 nets unrouted (stopped after 4 iterations); extraction and swaps of the first
+     - -937.9 before, -899.4 after swaps (extraction), set by one net routed anew
+     - -91,559 before, -53,829 after swaps
+     - SS +4.0, FF +0.8
+     - not recorded
+     - 35 after 10 iterations; 90 in the next round
+     - not counted
+     - Constraints on parasitics and a second ECO round
+   * - trial E3: a second ECO round on the stage's own route
+     - b54966f with runs/trials/eco_second_round.diff, ECO database of the sign-off run of 78f1fc9
+     - repair and global route of the changed nets; detailed route stopped by DRT-1231 in its second iteration, and its retry stopped to free the machine
+     - -412.3 before, -30.2 after repair (estimates for the changed nets)
+     - -30,995 before, -58 after repair
+     - SS +16.7, FF +5.0 after repair; shift -22.3 at u_axi_reset.reset_out_n/SE left
+     - not recorded
+     - 65,337 after iteration 0, 11,528 after iteration 1
+     - 392 added
+     - Constraints on parasitics and a second ECO round

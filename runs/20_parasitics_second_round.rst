@@ -1,0 +1,187 @@
+Constraints on parasitics and a second ECO round
+================================================
+
+Constraints read on parasitics (0417760)
+----------------------------------------
+
+The SDC counts the core clock's port budgets from the register nearest the
+mean clock arrival, which it picks when it is read (record Vt swap after
+routing). Up to 78f1fc9 the tree, global-route and final stages and
+``check-targets`` read the SDC before any parasitics, so the pick rested
+on clock arrivals without wire delay. Since 0417760 each of them first
+estimates or reads its parasitics, then reads the SDC, then reads or
+estimates them again so that the port nets take the SDC's loads
+(``read_sdc_on_parasitics`` in flow/setup.tcl, which the ECO stage uses
+too). The views already read their extraction first. Each changed stage
+was run on databases of earlier sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, database
+     - SDC read first
+     - SDC read on parasitics
+   * - final stage, ECO database of the sign-off run of 78f1fc9
+     - SS setup -412.3 ps, 241 endpoints, TNS -31,123.5 ps
+     - -412.3 ps, **236** endpoints, TNS **-30,995.4** ps, sign-off's
+       figures for that run
+   * - ``check-targets`` func SS, same database
+     - pass input slack 129.1 ps, pass output slack 282.1 ps
+     - 171.3 ps and 239.9 ps; every other line equal
+   * - ``check-targets`` shift SS, same database
+     - every line equal
+     - every line equal
+   * - tree stage, placed database of 6473c0f (before repair)
+     - SS setup -147.7 ps, 967 endpoints; SS hold -66.1 ps
+     - -143.7 ps, 969 endpoints; SS hold -62.8 ps (with the leaf split
+       below); after repair SS setup -23.8 ps on 13 endpoints and FF hold
+       +4.2 ps in both
+   * - global-route stage's timing step, global-route database of 6473c0f
+     - report as written by that run
+     - the same report, line for line
+
+Long leaves split (0417760)
+---------------------------
+
+On the sign-off run of 78f1fc9 nine clock pins missed the clock-pin slew
+limit at TT (79.0 ps against 60), all on one leaf behind the g_lane[0]
+result clock gate: a BUFx8 driving 21 flops spread over 92 by 15 um. The
+tree builder's clusters behind a gate are not held to the 30 um of the
+main tree. The tree stage now splits every leaf of at least 8 flops whose
+box measures more than 60 um (width plus height) at its median flop along
+the longer side; the buffer moves to the middle of one half and a copy on
+the same input drives the other half from its middle, joining the fence
+of its flops. On the placed database of 6473c0f (and in the sign-off run
+below) it split three leaves: the g_lane[0] result leaf (20 flops over 92.0
+by 14.3 um), and two plane-register leaves (17 flops over 60.4 by 4.6 um,
+9 flops over 32.1 by 28.6 um).
+
+Sign-off run of 0417760 from an empty build folder (not finished)
+-----------------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of 0417760 from a
+clean checkout with an empty HOME and an empty build folder. When the
+commit that adds this record was made, the run was still in the route
+stage's detailed route, so it gives no sign-off figure yet. Its stages up
+to there, against the sign-off run of 6473c0f, whose flow differs before
+the ECO stage only by 0417760:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, on estimates)
+     - Sign-off run of 6473c0f
+     - Run of 0417760
+   * - tree stage, before repair: SS setup, SS hold, FF hold
+     - -147.7 ps (967), -66.1 ps, -49.5 ps
+     - -143.7 ps (969), -62.8 ps, -46.9 ps
+   * - tree stage, after repair: SS setup, FF hold
+     - -23.8 ps (12), +4.2 ps
+     - -23.8 ps (13), +4.2 ps
+   * - hold cells after the tree
+     - 2,343
+     - 2,335
+   * - global route, before repair: SS setup
+     - -358.5 ps, 2,125 endpoints, TNS -151,972 ps
+     - **-334.2 ps**, 2,108 endpoints, TNS **-110,882 ps**
+   * - global route, after repair: SS setup, SS hold, FF hold
+     - -63.1 ps (20), -7.1 ps (2), -16.2 ps (155)
+     - **-60.2 ps (10)**, -5.8 ps (2), -15.4 ps (158)
+   * - route stage, markers after iterations 0 to 11
+     - 52,161; 7,361; 4,899; 768; 257; 176; 115; 91; 91; 37; 37; 24
+     - 52,891; 7,376; 4,924; 653; 231; 164; 92; 77; 71; 71; 58; 54
+   * - route stage, markers at the 52nd iteration
+     - 8
+     - 34
+
+In the route stage's 53rd iteration, a stubborn-tiles pass, the router
+ran on one thread for more than 20 minutes at 90% of that pass, where the
+run of 6473c0f took 6 minutes for the whole pass.
+
+Trial G2e: the kept-wire route in rounds
+----------------------------------------
+
+Trial G2 (record Vt swap after routing) kept every unchanged wire of the
+route stage, routed the changed nets as if alone, and with six access
+points a pin stood at 24 markers from the router's ninth iteration to its
+fifty-third. Trial G2e (runs/trials/eco_marker_rounds.tcl, 6 threads)
+started from G2's repaired database, ended the detailed route after ten
+iterations, removed the wires of the signal nets named in the remaining
+markers and routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Markers after each iteration
+   * - 0 (ten iterations)
+     - 63,002; 4,341; 2,380; 286; ...; 102; 91; 83; 83; 35; 35
+   * - 1 (wires of 20 nets removed)
+     - 578; 121; 90; 90 (stopped after four iterations)
+
+Most of the 35 markers lie at the pins of the staging SRAM
+u_staging.g_bank[1].g_half[0] and its neighbour: shorts and spacing
+against the macro on M4, among them nets 6084 and 6097, whose kept wires
+are the route stage's own stubborn markers (the route stage ends with 8
+markers, which the stage's full new route clears). Removing a net's wire
+leaves its guide, so the router took the same way again. The block of
+round 0 was extracted and timed all the same (extract and swap steps of
+the trial branch): SS setup -937.9 ps on 961 endpoints, -899.4 ps on 362
+after the swaps, FF setup -574.5 ps, set by one net routed anew, the
+output of wire6436 (134 fF, 1,391 ps of wire delay into the OA21 before
+u_staging.g_bank[1].g_half[0].u_sram.write_data_q[70]); hold +4.0 ps at
+SS and +0.8 ps at FF, 1,738 slew misses. The kept-wire route is not
+usable as it stands; the stuck markers would need their nets' guides
+routed again globally, not only their wires.
+
+Trial E3: a second ECO round on the stage's own route
+-----------------------------------------------------
+
+The stage's full new route sets the worst path, so trial E3
+(runs/trials/eco_second_round.diff, 6 threads) ran the stage's repair a
+second time, on the routed, extracted and swapped ECO database of the
+sign-off run of 78f1fc9, which has no marker, and routed only the nets
+that it changed around every kept wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO database of 78f1fc9 (its extraction)
+     - After the second repair (estimates for the changed nets)
+   * - SS setup
+     - -412.3 ps, 236 endpoints, TNS -30,995.4 ps
+     - **-30.2 ps**, 4 endpoints, TNS -57.8 ps
+   * - hold SS / FF (func)
+     - +16.7 / +2.6 ps
+     - +16.7 / +5.0 ps
+   * - slew and capacitance misses, SS
+     - 2,209 and 40
+     - not timed after the repair
+   * - cells
+     - none changed
+     - 392 added, 181 resized, 67 moved; 1,153 nets changed
+
+The hold repair with scan_en free could not mend
+u_axi_reset.reset_out_n/SE (-22.3 ps at SS in shift) within its margins,
+as in trial M. The detailed route of the 1,153 changed nets and the
+18,803 scan-enable and scan-input nets (routed again in their kept
+guides, as in trial G2) began at 65,337 markers and stood at 11,528 after
+its first iteration; in its second the router stopped with DRT-1231 on
+u_expand.next_stencil[420]$_DFF_P_/D. The retry, with that pin's net
+unrouted, began at 65,231 markers and was stopped in its second iteration
+to leave the machine's memory to the sign-off run below. E3 has not shown
+a routed result; its repair shows how far the ECO stage's own route
+falls from what the same repair reaches on the wires it was made on.
+
+Next
+----
+
+The second repair's figure on estimates (-30.2 ps from -412.3 ps) says
+that the ECO stage's repair works on the wires it is made on, and that
+the loss comes from routing the block again. A route of only the changed
+nets needs three things that neither trial had: no scan nets routed
+again without need (E3 took 18,803 of them along to avoid DRT-1231), a
+global route again for the nets of stuck markers, not only their wires,
+and a retry on DRT-1231 that does not start the whole detailed route
+over. The sign-off run of 0417760 is to be read when it ends.

@@ -28,8 +28,10 @@ stand open.
 The last sign-off run is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
 of 78f1fc9 from a clean checkout with an empty HOME, in a copy of the
 build folder of the sign-off run of 6473c0f (runs, Vt swap after
-routing). Its flow is HEAD's. The commits after 6473c0f change only the
-ECO stage, so make redid the ECO stage and what follows it (2 h 23 min);
+routing). Its flow differs from HEAD's in the tree, global-route and
+final stages and `check-targets` (0417760, below). The commits between
+6473c0f and 78f1fc9 change only the ECO stage, so make redid the ECO
+stage and what follows it (2 h 23 min);
 it is not a run from an empty build folder. The ECO stage now gives every
 LVT logic cell on a failing path its SLVT twin after its new route, and
 flops too where hold has room, and reads its extraction before the SDC,
@@ -48,6 +50,21 @@ pending list): the swaps took the failing SS setup endpoints from 1,005
 to 364. In both runs the worst path is set by the wires of the ECO
 stage's new route, which moved it from -356.5 ps to -412.3 ps between the
 two.
+
+Since 0417760 every stage reads the SDC on its parasitics, as sign-off
+does, so that the port budgets count from sign-off's reference register
+in every stage: on the final database of the run of 78f1fc9 the final
+stage's report now gives sign-off's 236 failing SS endpoints, where it
+gave 241. The tree stage also splits every leaf of at least 8 flops whose
+box measures more than 60 um, the cause of the clock-pin slew misses
+(runs, Constraints on parasitics and a second ECO round).
+A sign-off run of 0417760 from a clean checkout and an empty build folder
+(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) was still in the
+route stage's detailed route when this commit was made, so it gives no
+sign-off figure here. Up to there it reached -60.2 ps of SS setup on 10
+endpoints at global route after repair (-63.1 ps on 20 on the run of
+6473c0f), and the route stage stood at 34 markers after 52 iterations,
+where the run of 6473c0f had 8.
 
 The last uninterrupted run from an empty build folder is the sign-off run
 of 6473c0f (4 h 38 min; runs, Sign-off run with the clock routed first),
@@ -144,7 +161,9 @@ where it differs):
   pass registers; the ECO stage repairs them before its new route, which
   moves them again;
 - clock-pin slew at TT: 79.0 ps against 60 on 9 pins of lane 0's result
-  registers, whose leaf net spans 68 um; clk skew 180.8 ps at SS on the
+  registers, whose leaf, a BUFx8, drives 21 flops across 92 by 15 um; the
+  tree stage splits such leaves since 0417760, not yet through a
+  sign-off run; clk skew 180.8 ps at SS on the
   run of 6473c0f (`make check-targets`);
 - slew and capacitance: 2,173 and 36 pins at SS (4,613 and 182 on the
   routed block before the ECO stage);
@@ -152,7 +171,12 @@ where it differs):
 - setup at global route: -63.1 ps after repair on the platform's layer
   values, -135.4 ps on the values fitted to the extraction, against the
   goal of -50 ps;
-- the ECO stage's full re-route, which undoes its setup repair.
+- the ECO stage's full re-route, which undoes its setup repair: the same
+  repair run a second time on that route's own extraction reaches
+  -30.2 ps on estimates (trial E3), but neither that trial's route of the
+  changed nets among the kept wires nor the kept-wire route of trial G2e
+  has given a clean routed block (runs, Constraints on parasitics and a
+  second ECO round).
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
@@ -166,7 +190,7 @@ Figures come from four runs. The first full pass ran the stage scripts of
 sign-off). The release run ran fbb9422 from a clean checkout (runs,
 Release run), and the sign-off run of 6473c0f did the same (runs,
 Sign-off run with the clock routed first). The sign-off run of 78f1fc9,
-whose flow is HEAD's, ran from the ECO stage on in a copy of that run's
+whose flow is HEAD's but for 0417760, ran from the ECO stage on in a copy of that run's
 build folder (runs, Vt swap after routing). Their columns hold the
 sign-off command's figures, or the named own script's. The
 figures of the sign-off run of 537c2bd are in its record (runs, Sign-off
@@ -339,6 +363,17 @@ ps on that run. Keeping the
   failing SS endpoints, where it gave 241. The sign-off runs of 78f1fc9
   and earlier were made with the old order in every stage before the ECO
   stage.
+- The tree stage's split of long leaves (at least 8 flops over more than
+  60 um) takes its limits from the one leaf that missed the clock-pin
+  slew limit on the sign-off run of 78f1fc9, not from a derivation of
+  slew against span, and the split leaves have not been through a routed
+  run yet.
+- The route stage ends with a few markers that its own iterations do not
+  clear (8 on the run of 6473c0f, shorts of two nets along M4 over two
+  staging SRAMs; 34 after 52 iterations on the run of 0417760); the ECO
+  stage's full
+  new route clears them, which is one reason it routes every signal net
+  again.
 - The platform's layer values make the global-route estimate optimistic
   for this block: on the sign-off run of 537c2bd it saw 148 failing setup
   endpoints where the extraction of the routed block saw 1,164. The flow's
