@@ -369,9 +369,11 @@ ps on that run. Keeping the
   slew against span, and the split leaves have not been through a routed
   run yet.
 - The route stage ends with a few markers that its own iterations do not
-  clear (8 on the run of 6473c0f, shorts of two nets along M4 over two
-  staging SRAMs; 34 after 52 iterations on the run of 0417760); the ECO
-  stage's full
+  clear (8 on the run of 6473c0f: two nets, each joining cells at y 82 um
+  in channel C0 to cells in channel C1, 4 um below the macro row's top
+  edge, were routed straight along M4 over the staging SRAMs S1 and S2
+  instead of around their north edge; 34 markers after 52 iterations on
+  the run of 0417760); the ECO stage's full
   new route clears them, which is one reason it routes every signal net
   again.
 - The platform's layer values make the global-route estimate optimistic
