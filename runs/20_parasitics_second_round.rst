@@ -185,3 +185,14 @@ again without need (E3 took 18,803 of them along to avoid DRT-1231), a
 global route again for the nets of stuck markers, not only their wires,
 and a retry on DRT-1231 that does not start the whole detailed route
 over. The sign-off run of 0417760 is to be read when it ends.
+
+The worst path itself is a chain across the die in the RTL, not only a
+matter of wires: the track FIFO's count in the sequencer (south-east)
+gives ``track_valid``, which gives ``land_valid`` and the staging
+buffer's ``pair_write`` (channels), which the swizzle converter (north-
+west) reads as ``staging_busy`` to decide ``go``, which gives its
+``beat_reserve``, which the L2 port's ``beat_credits`` subtract in the
+same cycle. Giving the converter's staging read priority and holding the
+landing in the return skid buffer instead would cut the chain in two; it
+is an RTL change after freeze, which this record's paths call for, and
+needs its own tests.

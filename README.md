@@ -155,7 +155,9 @@ where it differs):
   before its ECO stage, -114.5 ps there with Vt swaps); the sequencer's
   track counter in the south-east, launched at 462 ps, through 19 gates to
   the L2 port's credits, captured at 399 ps, set by the wires of the ECO
-  stage's new route; at TT -128.7 ps on 8 endpoints; FF passes;
+  stage's new route and by an RTL chain across the die (track count, the
+  landing's staging write, the swizzle converter's go, its beat reserve,
+  the credits, all in one cycle); at TT -128.7 ps on 8 endpoints; FF passes;
 - hold in shift: -24.7, -14.0 and -10.2 ps at SS, TT and FF, from
   `scan_en` to the scan-enable pins of `u_axi_reset.reset_out_n` and the
   pass registers; the ECO stage repairs them before its new route, which
