@@ -170,8 +170,14 @@ guides, as in trial G2) began at 65,337 markers and stood at 11,528 after
 its first iteration; in its second the router stopped with DRT-1231 on
 u_expand.next_stencil[420]$_DFF_P_/D. The retry, with that pin's net
 unrouted, began at 65,231 markers and was stopped in its second iteration
-to leave the machine's memory to the sign-off run below. E3 has not shown
-a routed result; its repair shows how far the ECO stage's own route
+to leave the machine's memory to the sign-off run above. Restarted from
+the same database once the memory allowed, it ran through its second
+iteration without DRT-1231 and stood at 65,231; 11,073; 7,906; 4,481;
+3,398; 3,045 and 2,913 markers after iterations 0 to 6, still running
+when this record was written; the ECO stage's full new route on the
+sign-off run of 78f1fc9 stood at 70 markers after the same seven
+iterations (51,031 after iteration 0). E3 has not shown a routed
+result; its repair shows how far the ECO stage's own route
 falls from what the same repair reaches on the wires it was made on.
 
 Next

@@ -573,11 +573,11 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - Constraints on parasitics and a second ECO round
    * - trial E3: a second ECO round on the stage's own route
      - b54966f with runs/trials/eco_second_round.diff, ECO database of the sign-off run of 78f1fc9
-     - repair and global route of the changed nets; detailed route stopped by DRT-1231 in its second iteration, and its retry stopped to free the machine
+     - repair and global route of the changed nets; detailed route stopped by DRT-1231 in its second iteration; its retry, restarted once the memory allowed, at 2,913 markers after 7 iterations and still running when recorded
      - -412.3 before, -30.2 after repair (estimates for the changed nets)
      - -30,995 before, -58 after repair
      - SS +16.7, FF +5.0 after repair; shift -22.3 at u_axi_reset.reset_out_n/SE left
      - not recorded
-     - 65,337 after iteration 0, 11,528 after iteration 1
+     - 65,337 after iteration 0, 11,528 after iteration 1; retry 65,231, 11,073, 7,906, 4,481, 3,398, 3,045, 2,913
      - 392 added
      - Constraints on parasitics and a second ECO round
