@@ -68,7 +68,7 @@ where the run of 6473c0f had 8.
 
 The last uninterrupted run from an empty build folder is the sign-off run
 of 6473c0f (4 h 38 min; runs, Sign-off run with the clock routed first),
-whose flow differs from HEAD's only in the ECO stage. It gave
+whose flow differs from HEAD's in the ECO stage and by 0417760. It gave
 **SIGNOFF FAIL** (24 passed; failed: slack, clocks; open: electrical),
 failing only on two pending rows, hold at FF in func and the port skew
 of clk, under which nothing failed any more; renewed, the pending list
