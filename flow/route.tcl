@@ -15,7 +15,16 @@ global_connect
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The ECO stage routes every signal net again on its repaired netlist, so
+# this route serves only the ECO stage's extraction, and its last markers
+# never reach the final layout. Its detailed route stops after 20
+# iterations: on the sign-off run of 0417760 it stood at 40 markers after
+# 20 and at 30 to 36 from its 27th to its 61st, where single iterations ran
+# on one thread for up to 32 minutes (more than 3 h 27 min in all, and
+# still not finished). The ECO stage's own route keeps the router's full
+# run and must end at zero markers.
 detailed_route \
+    -droute_end_iter 20 \
     -output_drc $reports/drc.rpt \
     -save_guide_updates \
     -verbose 1
