@@ -1,25 +1,10 @@
 # REGION OF EACH UNIT
 # Registers, clock gates and macros keep their module path in their names,
 # which gives their region. The pass stage has a region of its own, and the
-# AXI4-Lite registers and the reset stages stay free. The first prefix
-# that matches decides.
-#
-# The sequencer's landing state (the track queue of outstanding reads and
-# the beat and half counters) goes with the L2 port, whose return queue it
-# pops in the cycle that the return is valid. Fenced with the rest of the
-# sequencer in the south-east, the landing decision crossed the die and
-# back within one cycle: the track count in the south-east, the return
-# queue and the staging write in the north-west, the beat logic in the
-# south-east again, then the swizzle converter, the staging address and
-# the credits in the north-west. That chain started 180 of the 236 failing
-# SS setup endpoints of the sign-off run of 78f1fc9, the worst at
-# -412.3 ps (runs, Landing state with the L2 port).
+# AXI4-Lite registers and the reset stages stay free.
 set region_of_path {
   u_staging.g_bank[0]. channel0
   u_staging.g_bank[1]. channel1
-  u_sequencer.u_track. northwest
-  u_sequencer.beat[ northwest
-  u_sequencer.half$ northwest
   u_l2_port. northwest
   u_swizzle. northwest
   u_expand. northwest
