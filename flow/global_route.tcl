@@ -177,11 +177,17 @@ repair_timing -setup -repair_tns 100 -max_passes 5
 # placement estimates. The tree stage repairs hold on placement estimates,
 # and the ECO stage repairs it on extracted parasitics with the enable of
 # scan freed (runs, Repair after global routing).
+# The cells on clock nets are locked first, so that they neither join a
+# fence nor move: on the run of 48fcabb a BUFx12 of the clk tree whose
+# sinks were all pass registers joined the pass band's fence here, was set
+# on the fence's corner off the site grid, away from its clock wires, and
+# the route stage's placement check failed (runs, Landing state with the
+# L2 port).
+set locked [lock_clock_cells [ord::get_db_block]]
 puts "Joined [join_fences [ord::get_db_block]] repair cells to their fences"
 global_route -start_incremental -congestion_iterations 30 -allow_congestion
 # Free cells that the resizer put inside a fence must leave it, which can
-# take them further than the default search; the cells on clock nets stay.
-set locked [lock_clock_cells [ord::get_db_block]]
+# take them further than the default search.
 detailed_placement -max_displacement {2000 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
