@@ -19,8 +19,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # this route serves only the ECO stage's extraction, and its last markers
 # never reach the final layout. Its detailed route stops after 20
 # iterations: on the sign-off run of 0417760 it stood at 40 markers after
-# 20 and at 30 to 36 from its 27th to its 61st, where single iterations ran
-# on one thread for up to 32 minutes (more than 3 h 27 min in all, and
+# 20 iterations and at 30 to 45 after each of the next 40, some of which
+# ran on one thread for up to 32 minutes (more than 3 h 27 min in all, and
 # still not finished). The ECO stage's own route keeps the router's full
 # run and must end at zero markers.
 detailed_route \

@@ -60,11 +60,12 @@ Sign-off run of 0417760 from an empty build folder (not finished)
 -----------------------------------------------------------------
 
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of 0417760 from a
-clean checkout with an empty HOME and an empty build folder. When the
-commit that adds this record was made, the run was still in the route
-stage's detailed route, so it gives no sign-off figure yet. Its stages up
-to there, against the sign-off run of 6473c0f, whose flow differs before
-the ECO stage only by 0417760:
+clean checkout with an empty HOME and an empty build folder. It never
+finished: its route stage's detailed route was still running after
+3 h 27 min (started 03:59, last line 07:26 UTC), at 34 markers after
+60 iterations, when the machine's session ended and the run died with it.
+It gives no sign-off figure. Its stages up to there, against the sign-off
+run of 6473c0f, whose flow differs before the ECO stage only by 0417760:
 
 .. list-table::
    :header-rows: 1
@@ -93,10 +94,18 @@ the ECO stage only by 0417760:
    * - route stage, markers at the 52nd iteration
      - 8
      - 34
+   * - route stage, markers after 20, 30, 40 and 50 iterations, and at
+       the end
+     - 12; 10; 9; 8; 8 after 53, the last
+     - 40; 32; 32; 36; 34 after 60, when the run died
 
 In the route stage's 53rd iteration, a stubborn-tiles pass, the router
 ran on one thread for more than 20 minutes at 90% of that pass, where the
-run of 6473c0f took 6 minutes for the whole pass.
+run of 6473c0f took 6 minutes for the whole pass. That iteration took
+31 min 33 s in all and the 55th 28 min 14 s. Since the ECO stage routes
+every signal net again, the route stage's wires serve only its
+extraction; the route stage now stops its detailed route after 20
+iterations (record Landing state with the L2 port).
 
 Trial G2e: the kept-wire route in rounds
 ----------------------------------------
