@@ -553,12 +553,12 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - Constraints on parasitics and a second ECO round
    * - sign-off run of 0417760 (not finished)
      - 0417760
-     - ``make signoff`` from a clean checkout and an empty build folder; in the route stage's detailed route when recorded
+     - ``make signoff`` from a clean checkout and an empty build folder; died with the machine's session in the route stage's detailed route, after 60 iterations and 3 h 27 min
      - -60.2 at global route after repair (-334.2 before)
      - -148 at global route after repair
      - SS -5.8 (2), FF -15.4 (158) at global route after repair
-     - not recorded
-     - 34 markers after 52 iterations of the route stage (8 on the run of 6473c0f)
+     - 0
+     - 34 markers after 60 iterations of the route stage (8 after 53 on the run of 6473c0f)
      - not counted
      - Constraints on parasitics and a second ECO round
    * - trial G2e: kept-wire route in rounds
@@ -581,3 +581,43 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 65,337 after iteration 0, 11,528 after iteration 1; retry 65,231, 11,073, 7,906, 4,481, 3,398, 3,045, 2,913
      - 392 added
      - Constraints on parasitics and a second ECO round
+   * - run of 48fcabb: landing state in the north-west fence
+     - 48fcabb
+     - ``make signoff`` from a clean checkout and an empty build folder; stopped in the route stage by DPL-0033 (a clock buffer clamped off the site grid)
+     - -142.3 at global route after repair (-935.0 before)
+     - -791 at global route after repair
+     - SS +8.7, FF -5.9 (6) at global route after repair
+     - 14
+     - not routed
+     - not counted
+     - Landing state with the L2 port
+   * - trial Z: zone split, buffers pulled into the channels
+     - 48fcabb with the first form of runs/trials/zone_split.diff, 48fcabb's global placement
+     - global route, 6 threads
+     - -223.9 at global route after repair (-561.3 before)
+     - -322 at global route after repair
+     - SS -3.3 (1), FF -11.8 (13) at global route after repair
+     - 9
+     - not routed
+     - 795 zone buffers
+     - Nets between the zones
+   * - trial Z2: zone split, buffers on the row top
+     - da4115c with runs/trials/zone_split.diff, the global placement of 0417760
+     - global route, 6 threads
+     - -86.4 at global route after repair (-466.8 before)
+     - -1,495 at global route after repair
+     - SS -1.7 (5), FF -13.4 (40) at global route after repair
+     - 1
+     - not routed
+     - 94,918 after the tree stage (799 zone buffers)
+     - Nets between the zones
+   * - trial M: repair with 30% slew and capacitance margins on placement estimates
+     - da4115c with runs/trials/repair_margins.diff, the global placement of 0417760
+     - global route, 6 threads
+     - -103.6 at global route after repair (-535.5 before)
+     - -937 at global route after repair
+     - SS -0.5 (2), FF -10.7 (154) at global route after repair
+     - 1
+     - not routed
+     - 97,192 after the tree stage; 1,867 slew and 30 capacitance misses at global route (2,908 and 117 on the run of 0417760)
+     - Repair with margins on placement estimates

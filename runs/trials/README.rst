@@ -140,3 +140,20 @@ every kept wire, the scan-enable and scan-input nets routed again in
 their kept guides, and the detailed route ended after ten iterations,
 the nets of the remaining markers unrouted and routed again, up to three
 rounds.
+
+``zone_split.diff`` is the zone split of the record Nets between the zones
+(trial Z2), against flow/regions.tcl and flow/detail_place.tcl of da4115c;
+trial Z2 ran it without the count of crossing nets before and after the
+split. ``repair_margins.diff`` is trial M of the record Repair with margins
+on placement estimates, against flow/detail_place.tcl and
+flow/global_route.tcl of da4115c. Both trials ran the detailed-placement,
+tree and global-route stages on the global placement of the sign-off run
+of 0417760, each stage script in a session of its own at 6 threads.
+
+``gr_endpoints.tcl`` lists the failing SS setup endpoints and counts the
+slew and capacitance misses of a globally routed database (``DB``) on
+global-route estimates into ``OUT``; ``final_endpoints.tcl`` lists the
+failing SS setup endpoints of a routed database (``DB``) on its extraction
+(``SPEF``); ``group_endpoints.sh`` groups either list by start and end
+unit. ``slew_nets.tcl`` writes the net, fanout, half-perimeter, pin box
+and driver of each pin named in ``PINS`` from ``DB`` into ``OUT``.
