@@ -107,6 +107,61 @@ every signal net again, the route stage's wires serve only its
 extraction; the route stage now stops its detailed route after 20
 iterations (record Landing state with the L2 port).
 
+Sign-off run of 0417760 resumed with the route stage of 48fcabb
+---------------------------------------------------------------
+
+The run above was resumed in its own checkout and build folder, with
+flow/route.tcl of 48fcabb (the detailed route stops after 20 iterations;
+the script differs from HEAD's only in a comment), by ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record`` with an empty HOME; make redid the
+route stage and everything after it (route stage 1 h 30 min, ECO stage
+2 h 10 min, beside trials on the other cores). The route stage repeated
+the first attempt's markers iteration for iteration and stopped at 40.
+Against the sign-off run of 78f1fc9, whose flow differs before the ECO
+stage by 0417760 and 48fcabb and in nothing after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, on extraction)
+     - Sign-off run of 78f1fc9
+     - Run of 0417760, resumed
+   * - routed block before the ECO stage: SS setup, FF hold
+     - -184.1 ps (1,058), -45.2 ps (105)
+     - -175.8 ps (1,110), -53.3 ps (102)
+   * - slew and capacitance misses before the ECO stage
+     - 4,613 and 182
+     - 4,667 and 186
+   * - ECO stage after repair, on estimates: SS setup
+     - -52.2 ps (4)
+     - -34.0 ps (5)
+   * - ECO stage after its new route: SS setup
+     - -450.6 ps (980), TNS -74.7 ns
+     - -297.4 ps (659), TNS -39.3 ns
+   * - ECO route: markers after 1 to 10 iterations, and at the end
+     - 51,031; 6,421; 4,070; 439; 132; 82; 70; 25; 24; 24; 0 after 15
+     - 51,673; 6,749; 4,189; 571; 168; 100; 87; 77; 76; 15; 0 after 54
+   * - final stage: SS setup
+     - -412.3 ps (236), TNS -31.0 ns
+     - **-230.7 ps (232), TNS -11.8 ns**
+   * - final stage: SS hold, FF hold (func)
+     - +16.7 ps, +2.6 ps
+     - +14.2 ps, +2.6 ps
+   * - final stage: slew and capacitance misses at SS
+     - 2,209 and 40
+     - 2,260 and 37
+   * - scan shift, reset check
+     - pass, pass
+     - pass, pass
+
+The five worst setup paths all start at the track queue
+(``u_sequencer.u_track.g_entry[7].data[1]``, launched at 454.8 ps), into
+the credits (-230.7 and -188.6 ps), the staging SRAM addresses (-172.1
+and -166.8 ps) and the swizzle converter's token (-159.8 ps): the chain
+of record Landing state with the L2 port, now from a track entry rather
+than the count. The five worst hold paths at FF are +2.6 to +3.6 ps. The
+run's sign-off verdict was not in when this section was written.
+
 Trial G2e: the kept-wire route in rounds
 ----------------------------------------
 

@@ -621,3 +621,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not routed
      - 97,192 after the tree stage; 1,867 slew and 30 capacitance misses at global route (2,908 and 117 on the run of 0417760)
      - Repair with margins on placement estimates
+   * - sign-off run of 0417760, resumed with the route stage of 48fcabb
+     - 0417760 with flow/route.tcl of 48fcabb
+     - ``make signoff`` again in the run's own checkout and build folder, from the route stage on; sign-off verdict not in when recorded
+     - -230.7 at the final stage (-175.8 before the ECO stage)
+     - -11,778 at the final stage
+     - SS +14.2, FF +2.6 (func) at the final stage
+     - 0
+     - 40 markers after the route stage's 20 iterations; 0 after the ECO stage's route
+     - not counted
+     - Constraints on parasitics and a second ECO round

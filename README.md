@@ -58,13 +58,48 @@ stage's report now gives sign-off's 236 failing SS endpoints, where it
 gave 241. The tree stage also splits every leaf of at least 8 flops whose
 box measures more than 60 um, the cause of the clock-pin slew misses
 (runs, Constraints on parasitics and a second ECO round).
-A sign-off run of 0417760 from a clean checkout and an empty build folder
-(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) was still in the
-route stage's detailed route when this commit was made, so it gives no
-sign-off figure here. Up to there it reached -60.2 ps of SS setup on 10
-endpoints at global route after repair (-63.1 ps on 20 on the run of
-6473c0f), and the route stage stood at 34 markers after 52 iterations,
-where the run of 6473c0f had 8.
+The sign-off run of 0417760 from a clean checkout and an empty build
+folder (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) died with the
+machine's session in its route stage's detailed route, after 60 iterations
+and 3 h 27 min at 30 to 45 markers. Up to there it reached -60.2 ps of SS
+setup on 10 endpoints at global route after repair (-63.1 ps on 20 on the
+run of 6473c0f). Since 48fcabb the route stage stops its detailed route
+after 20 iterations, because the ECO stage routes every signal net again
+and the route stage's wires serve only its extraction. The run was then
+resumed in its own checkout and build folder with the route stage of
+48fcabb, whose script differs from HEAD's only in a comment (`make
+signoff` again, which redid the route stage and everything after it): its route stage stopped at 40
+markers, and its ECO stage's new route ended at zero markers. On the final
+stage's extraction it reads **-230.7 ps of SS setup on 232 endpoints,
+TNS -11.8 ns** (-412.3 ps, 236 endpoints, -31.0 ns on the sign-off run of
+78f1fc9), SS hold +14.2 ps and FF hold +2.6 ps in func, 2,260 slew and 37
+capacitance misses at SS; scan shift and the reset check pass. The worst
+path is the track queue's chain to the L2 port's credits, launched at
+454.8 ps and captured at 402.6 ps. Its sign-off verdict was not in when
+this commit was made, so these are the flow's own figures, not
+sign-off's, and the README's table keeps the sign-off run of 78f1fc9
+(runs, Constraints on parasitics and a second ECO round).
+
+Since 0417760, three changes were tried against the cause of a miss and
+judged at global route (runs, Landing state with the L2 port; Nets between
+the zones; Repair with margins on placement estimates):
+
+- the sequencer's landing state fenced with the L2 port in the north-west
+  (48fcabb): the chain from the track count still ran to the south-east and
+  back twice, because synthesis shares its gates with the plane-store
+  write, and global route after repair read -142.3 ps on 114 endpoints;
+  reverted (6279d64). Its run also stopped in the route stage on a clock
+  buffer that the global-route stage had clamped into the pass band's
+  fence off the site grid; the stage now locks the clock cells first
+  (da4115c);
+- the nets between the zones below the row top (both channels and the band
+  east of the plane store) split by zone with buffers on the row top
+  (trials Z and Z2): 3,033 slew misses at global route against 2,908, and
+  -86.4 ps against -60.2; not taken;
+- slew and capacitance repaired on placement estimates with 30% margins
+  (trial M): 1,867 slew and 30 capacitance misses at global route against
+  2,908 and 117, but 2,507 more cells and -103.6 ps; not taken yet, the
+  next change to route.
 
 The last uninterrupted run from an empty build folder is the sign-off run
 of 6473c0f (4 h 38 min; runs, Sign-off run with the clock routed first),
@@ -316,7 +351,9 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   convergence).
 - Nets between the sequencer and the bank wrappers, and between the two
   channels, must run north through the channel mouths and back down, about
-  50 um more than their half-perimeter.
+  50 um more than their half-perimeter. Splitting such nets by zone with
+  buffers on the row top did not reduce the slew misses at global route
+  (runs, Nets between the zones).
 - The ECO stage repairs on the routed block's extraction and then routes
   the whole block again from the start, about 65 minutes and 21 GB at 8
   threads. Routing only the changed nets among the kept wires did not
@@ -370,14 +407,29 @@ ps on that run. Keeping the
   slew limit on the sign-off run of 78f1fc9, not from a derivation of
   slew against span, and the split leaves have not been through a routed
   run yet.
-- The route stage ends with a few markers that its own iterations do not
-  clear (8 on the run of 6473c0f: two nets, each joining cells at y 82 um
-  in channel C0 to cells in channel C1, 4 um below the macro row's top
-  edge, were routed straight along M4 over the staging SRAMs S1 and S2
-  instead of around their north edge; 34 markers after 52 iterations on
-  the run of 0417760); the ECO stage's full
-  new route clears them, which is one reason it routes every signal net
-  again.
+- The route stage ends with markers that its own iterations do not clear
+  (8 on the run of 6473c0f: two nets, each joining cells at y 82 um in
+  channel C0 to cells in channel C1, 4 um below the macro row's top edge,
+  were routed straight along M4 over the staging SRAMs S1 and S2 instead
+  of around their north edge; 34 after 60 iterations on the run of
+  0417760). Since 48fcabb it stops after 20 iterations (40 markers on the
+  run of 0417760), so the ECO stage's extraction includes the wires of a
+  route with markers; the ECO stage's full new route clears them, which
+  is one reason it routes every signal net again.
+- The lanes' longest paths (a partial round to the result match) move
+  from run to run with placement, which is driven by routability alone: at
+  global route after repair they stood at -60.2 ps on the run of 0417760,
+  -142.3 ps on that of 48fcabb and -85.0 to -223.9 ps in the trials, with
+  their cells spread over 100 um of the north-east fence. Comparisons at
+  global route between runs with different placements carry that noise.
+- The chain from the sequencer's track count to the L2 port's credits,
+  through the staging write and the swizzle converter's start, is one
+  cycle of logic across the die, and synthesis shares its gates with the
+  plane-store write beside the plane store. Moving the landing state's
+  registers did not cut it (runs, Landing state with the L2 port); an RTL
+  change that decides the plane-store write apart from the return pop, or
+  holds the landing in the return skid buffer while the converter reads
+  the staging buffer, would, and needs the report that calls for it.
 - The platform's layer values make the global-route estimate optimistic
   for this block: on the sign-off run of 537c2bd it saw 148 failing setup
   endpoints where the extraction of the routed block saw 1,164. The flow's
