@@ -159,8 +159,10 @@ The five worst setup paths all start at the track queue
 the credits (-230.7 and -188.6 ps), the staging SRAM addresses (-172.1
 and -166.8 ps) and the swizzle converter's token (-159.8 ps): the chain
 of record Landing state with the L2 port, now from a track entry rather
-than the count. The five worst hold paths at FF are +2.6 to +3.6 ps. The
-run's sign-off verdict was not in when this section was written.
+than the count. The five worst hold paths at FF are +2.6 to +3.6 ps
+(runs/resumed_paths.txt; routed layout runs/routed_resumed.png, written
+by scripts/layout_picture.py from the run's final DEF). The run's
+sign-off verdict was not in when this section was written.
 
 Trial G2e: the kept-wire route in rounds
 ----------------------------------------

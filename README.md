@@ -75,7 +75,8 @@ TNS -11.8 ns** (-412.3 ps, 236 endpoints, -31.0 ns on the sign-off run of
 78f1fc9), SS hold +14.2 ps and FF hold +2.6 ps in func, 2,260 slew and 37
 capacitance misses at SS; scan shift and the reset check pass. The worst
 path is the track queue's chain to the L2 port's credits, launched at
-454.8 ps and captured at 402.6 ps. Its sign-off verdict was not in when
+454.8 ps and captured at 402.6 ps (runs/resumed_paths.txt; layout
+runs/routed_resumed.png). Its sign-off verdict was not in when
 this commit was made, so these are the flow's own figures, not
 sign-off's, and the README's table keeps the sign-off run of 78f1fc9
 (runs, Constraints on parasitics and a second ECO round).
