@@ -79,7 +79,10 @@ path is the track queue's chain to the L2 port's credits, launched at
 runs/routed_resumed.png). Its sign-off verdict was not in when
 this commit was made, so these are the flow's own figures, not
 sign-off's, and the README's table keeps the sign-off run of 78f1fc9
-(runs, Constraints on parasitics and a second ECO round).
+(runs, Constraints on parasitics and a second ECO round). HEAD's flow
+differs from that run's in the global-route stage, which since da4115c
+locks the clock cells before new cells join their fences (below); that
+change was not run on its database.
 
 Since 0417760, three changes were tried against the cause of a miss and
 judged at global route (runs, Landing state with the L2 port; Nets between
@@ -188,7 +191,9 @@ where it differs):
 
 - setup at SS: -412.3 ps on 236 endpoints, TNS -31.0 ns (-356.5 ps on 364
   on the run of 2ad924b; best routed -184.1 ps on the run of 6473c0f
-  before its ECO stage, -114.5 ps there with Vt swaps); the sequencer's
+  before its ECO stage, -114.5 ps there with Vt swaps; -230.7 ps on 232
+  endpoints, TNS -11.8 ns, at the final stage of the run of 0417760
+  resumed from its route stage, the flow's own figure); the sequencer's
   track counter in the south-east, launched at 462 ps, through 19 gates to
   the L2 port's credits, captured at 399 ps, set by the wires of the ECO
   stage's new route and by an RTL chain across the die (track count, the
