@@ -161,8 +161,20 @@ and -166.8 ps) and the swizzle converter's token (-159.8 ps): the chain
 of record Landing state with the L2 port, now from a track entry rather
 than the count. The five worst hold paths at FF are +2.6 to +3.6 ps
 (runs/resumed_paths.txt; routed layout runs/routed_resumed.png, written
-by scripts/layout_picture.py from the run's final DEF). The run's
-sign-off verdict was not in when this section was written.
+by scripts/layout_picture.py from the run's final DEF). Its ``signoff
+run`` was still running when this section was written; by then it had
+reported slack failing on SS setup (-230.7 ps, 232 of 38,322 endpoints,
+11.78 ns in all) and hold in shift (-21.8 ps on 17 endpoints at SS,
+-12.0 ps on 6 at TT, -13.4 ps on 12 at FF, from ``scan_en`` to
+``u_axi_reset.reset_out_n`` and ``u_pass.out_data[507]``), setup at TT
+met (the pending row of TT setup then fails as stale), electrical open
+(slew 2,181, 868 and 601 pins and capacitance 36, 36 and 37 at SS, TT and
+FF), and size, structure, placement, grid, design, equiv, crossings, lvs,
+coverage, parasitics, corners, macros, bench, rtl, power, gatesim, ir,
+routing, drc and mutants passing; the clocks check and the verdict line
+were not in. The own ``check-targets`` failed on placed cells only
+(96,454 against 95,000); scan shift, the reset check, the views and the
+macro-crossing count passed.
 
 Trial G2e: the kept-wire route in rounds
 ----------------------------------------

@@ -76,10 +76,19 @@ TNS -11.8 ns** (-412.3 ps, 236 endpoints, -31.0 ns on the sign-off run of
 capacitance misses at SS; scan shift and the reset check pass. The worst
 path is the track queue's chain to the L2 port's credits, launched at
 454.8 ps and captured at 402.6 ps (runs/resumed_paths.txt; layout
-runs/routed_resumed.png). Its sign-off verdict was not in when
-this commit was made, so these are the flow's own figures, not
-sign-off's, and the README's table keeps the sign-off run of 78f1fc9
-(runs, Constraints on parasitics and a second ECO round). HEAD's flow
+runs/routed_resumed.png). Its `signoff run` was still running when this
+commit was made; by then it had reported slack failing on SS setup
+(-230.7 ps, 232 endpoints, 11.78 ns in all) and on hold in shift (-21.8,
+-12.0 and -13.4 ps at SS, TT and FF, from `scan_en`), with setup at TT
+met, so that the pending row of TT setup fails as stale; electrical open
+(2,181 slew and 36 capacitance misses at SS, 868 and 36 at TT, 601 and
+37 at FF); and size, structure, placement, grid, design, equivalence,
+crossings, LVS, coverage, parasitics, corners, macros, bench, RTL, power,
+gate simulation, IR, routing, DRC and mutants passing. The clock checks
+and the verdict line were not in, and the own `check-targets` failed on
+placed cells only (96,454 against 95,000). The README's table keeps the
+sign-off run of 78f1fc9 (runs, Constraints on parasitics and a second
+ECO round). HEAD's flow
 differs from that run's in the global-route stage, which since da4115c
 locks the clock cells before new cells join their fences (below); that
 change was not run on its database.
