@@ -155,5 +155,5 @@ slew and capacitance misses of a globally routed database (``DB``) on
 global-route estimates into ``OUT``; ``final_endpoints.tcl`` lists the
 failing SS setup endpoints of a routed database (``DB``) on its extraction
 (``SPEF``); ``group_endpoints.sh`` groups either list by start and end
-unit. ``slew_nets.tcl`` writes the net, fanout, half-perimeter, pin box
+unit. Both list the endpoints with ``endpoint_lines.tcl``. ``slew_nets.tcl`` writes the net, fanout, half-perimeter, pin box
 and driver of each pin named in ``PINS`` from ``DB`` into ``OUT``.

@@ -5,6 +5,7 @@
 # OUT.electrical, and prints the counts. Run from the project's root with
 # the flow's environment (PLATFORM_DIR, FLOW_DIR, NUM_CORES).
 source flow/setup.tcl
+source runs/trials/endpoint_lines.tcl
 read_db $::env(DB)
 read_timing_views {SS}
 set ::clock_tree_built 1
@@ -13,13 +14,7 @@ read_parasitic_estimates
 read_sdc_on_parasitics constraints/depth_convert_func.sdc {estimate_parasitics -global_routing}
 report_wns
 report_tns
-set f [open $::env(OUT) w]
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-  set sp [get_full_name [get_property $path startpoint]]
-  set ep [get_full_name [get_property $path endpoint]]
-  puts $f "[format %.1f [get_property $path slack]] $sp $ep"
-}
-close $f
+write_failing_endpoints $::env(OUT)
 report_check_types -max_slew -max_capacitance -violators > $::env(OUT).electrical
 set counts [dict create slew 0 capacitance 0]
 set section ""
