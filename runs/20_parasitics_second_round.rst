@@ -162,19 +162,27 @@ of record Landing state with the L2 port, now from a track entry rather
 than the count. The five worst hold paths at FF are +2.6 to +3.6 ps
 (runs/resumed_paths.txt; routed layout runs/routed_resumed.png, written
 by scripts/layout_picture.py from the run's final DEF). Its ``signoff
-run`` was still running when this section was written; by then it had
-reported slack failing on SS setup (-230.7 ps, 232 of 38,322 endpoints,
-11.78 ns in all) and hold in shift (-21.8 ps on 17 endpoints at SS,
--12.0 ps on 6 at TT, -13.4 ps on 12 at FF, from ``scan_en`` to
-``u_axi_reset.reset_out_n`` and ``u_pass.out_data[507]``), setup at TT
-met (the pending row of TT setup then fails as stale), electrical open
-(slew 2,181, 868 and 601 pins and capacitance 36, 36 and 37 at SS, TT and
-FF), and size, structure, placement, grid, design, equiv, crossings, lvs,
-coverage, parasitics, corners, macros, bench, rtl, power, gatesim, ir,
-routing, drc and mutants passing; the clocks check and the verdict line
-were not in. The own ``check-targets`` failed on placed cells only
-(96,454 against 95,000); scan shift, the reset check, the views and the
-macro-crossing count passed.
+run`` ended with:
+
+::
+
+  SIGNOFF FAIL depth_convert (not signed off): 24 passed; failed: slack, clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Slack failed on SS setup (-230.7 ps, 232 of 38,322 endpoints, 11.78 ns in
+all), hold in shift (-21.8 ps on 17 endpoints at SS, -12.0 ps on 6 at TT,
+-13.4 ps on 12 at FF, from ``scan_en`` to ``u_axi_reset.reset_out_n`` and
+``u_pass.out_data[507]``), and on the pending row of setup at TT, under
+which nothing failed any more. The clocks check failed only on the pending
+row of clock-pin slew at TT, likewise stale: the leaf split of 0417760
+took the 9 pins of lane 0's result registers (79.0 ps on the sign-off run
+of 78f1fc9) under 60 ps. Electrical stayed open (slew 2,181, 868 and 601
+pins and capacitance 36, 36 and 37 at SS, TT and FF), and the other 24
+checks passed, among them routing, DRC, LVS, equivalence, bench, coverage,
+mutants, IR and gate simulation (runs/resumed_signoff.txt). The own
+``check-targets`` failed on placed cells only (96,454 against 95,000);
+scan shift, the reset check, the views and the macro-crossing count
+passed. The pending list was renewed with this run's figures, and the two
+stale rows were removed.
 
 Trial G2e: the kept-wire route in rounds
 ----------------------------------------

@@ -623,7 +623,7 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - Repair with margins on placement estimates
    * - sign-off run of 0417760, resumed with the route stage of 48fcabb
      - 0417760 with flow/route.tcl of 48fcabb
-     - ``make signoff`` again in the run's own checkout and build folder, from the route stage on; sign-off verdict not in when recorded
+     - ``make signoff`` again in the run's own checkout and build folder, from the route stage on; SIGNOFF FAIL (24 passed; failed: slack, clocks; open: electrical), clocks only on the stale row of clock-pin slew at TT
      - -230.7 at the final stage (-175.8 before the ECO stage)
      - -11,778 at the final stage
      - SS +14.2, FF +2.6 (func) at the final stage

@@ -22,76 +22,60 @@ first floorplan's routed layout is in runs/routed.png.
 ## Status
 
 **Release 1.0** is commit b23f704. The block is **not signed off**:
-timing, clock-pin slew, slew and capacitance, and the placed-cell budget
-stand open.
+setup at SS, hold in shift, slew and capacitance, and the placed-cell
+budget stand open.
 
-The last sign-off run is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
-of 78f1fc9 from a clean checkout with an empty HOME, in a copy of the
-build folder of the sign-off run of 6473c0f (runs, Vt swap after
-routing). Its flow differs from HEAD's in the tree, global-route and
-final stages and `check-targets` (0417760, below). The commits between
-6473c0f and 78f1fc9 change only the ECO stage, so make redid the ECO
-stage and what follows it (2 h 23 min);
-it is not a run from an empty build folder. The ECO stage now gives every
-LVT logic cell on a failing path its SLVT twin after its new route, and
-flops too where hold has room, and reads its extraction before the SDC,
-so that the port budgets count from the register that sign-off picks. It
-gave **SIGNOFF FAIL depth_convert (not signed off): 24 passed; failed:
-slack; open: clocks, electrical**, where slack failed only on the pending
-row of output setup, which is now met (runs/read_order_signoff.txt; its
-routed layout and five worst paths are runs/routed_read_order.png and
-runs/read_order_paths.txt). The
-pending list is renewed with the run's figures; `signoff run` was not
-repeated with it. Its figures are in the table's last column and
-runs/signoff.csv is its record. Every own script passed but
-`check-targets` (placed cells). The run of 2ad924b before it, with the
-logic swaps alone, gave SIGNOFF OPEN (24 passed; 25 with its renewed
-pending list): the swaps took the failing SS setup endpoints from 1,005
-to 364. In both runs the worst path is set by the wires of the ECO
-stage's new route, which moved it from -356.5 ps to -412.3 ps between the
-two.
+The last sign-off run is the sign-off run of 0417760 resumed from its
+route stage. `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of 0417760
+from a clean checkout with an empty HOME and an empty build folder died
+with the machine's session in its route stage's detailed route, after 60
+iterations and 3 h 27 min at 30 to 45 markers (at global route after
+repair it had reached -60.2 ps of SS setup on 10 endpoints, against
+-63.1 ps on 20 on the run of 6473c0f). Since 48fcabb the route stage stops
+its detailed route after 20 iterations, because the ECO stage routes every
+signal net again and the route stage's wires serve only its extraction.
+`make signoff` was then run again in the run's checkout and build folder
+with the route stage of 48fcabb, whose script differs from HEAD's only in
+a comment; make redid the route stage and all after it (4 h 18 min). It
+is not a run from an empty build folder, and HEAD's flow differs from it
+in the global-route stage, which since da4115c locks the clock cells
+before new cells join their fences (below). It gave **SIGNOFF FAIL
+depth_convert (not signed off): 24 passed; failed: slack, clocks; open:
+electrical** (runs/resumed_signoff.txt):
 
+- slack: SS setup -230.7 ps on 232 endpoints, TNS -11.8 ns (-412.3 ps,
+  236, -31.0 ns on the sign-off run of 78f1fc9); hold in shift -21.8,
+  -12.0 and -13.4 ps at SS, TT and FF from `scan_en`; setup at TT met, so
+  its pending row failed as stale;
+- clocks: only the pending row of clock-pin slew at TT failed, as stale:
+  the leaf split of 0417760 took the 9 pins at 79.0 ps under 60 ps;
+- electrical: 2,181, 868 and 601 slew misses and 36, 36 and 37
+  capacitance misses at SS, TT and FF;
+- passed: size, structure, placement, grid, design, equivalence,
+  crossings, LVS, coverage, parasitics, corners, macros, bench, RTL,
+  power, gate simulation, IR, routing, DRC, mutants, exceptions,
+  constrained, SDC and goals.
+
+Of the own scripts, scan shift, the reset check, the views and the
+macro-crossing count passed, and `check-targets` failed on placed cells
+only (96,454 against 95,000). The route stage stopped at 40 markers, and
+the ECO stage's new route ended at zero. The worst path is the track
+queue's chain to the L2 port's credits, launched at 454.8 ps and captured
+at 402.6 ps (runs/resumed_paths.txt; layout runs/routed_resumed.png). The
+pending list is renewed with the run's figures (the two stale rows
+removed); `signoff run` was not repeated with it. Its figures are in the
+table's last column, and runs/signoff.csv is its record.
+
+The sign-off run before it, of 78f1fc9, ran from the ECO stage on in a
+copy of the build folder of the sign-off run of 6473c0f (runs, Vt swap
+after routing). It gave SIGNOFF FAIL (24 passed; failed: slack; open:
+clocks, electrical), with -412.3 ps of SS setup on 236 endpoints and
+clock-pin slew at TT of 79.0 ps on 9 pins (runs/read_order_signoff.txt).
 Since 0417760 every stage reads the SDC on its parasitics, as sign-off
 does, so that the port budgets count from sign-off's reference register
-in every stage: on the final database of the run of 78f1fc9 the final
-stage's report now gives sign-off's 236 failing SS endpoints, where it
-gave 241. The tree stage also splits every leaf of at least 8 flops whose
-box measures more than 60 um, the cause of the clock-pin slew misses
-(runs, Constraints on parasitics and a second ECO round).
-The sign-off run of 0417760 from a clean checkout and an empty build
-folder (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) died with the
-machine's session in its route stage's detailed route, after 60 iterations
-and 3 h 27 min at 30 to 45 markers. Up to there it reached -60.2 ps of SS
-setup on 10 endpoints at global route after repair (-63.1 ps on 20 on the
-run of 6473c0f). Since 48fcabb the route stage stops its detailed route
-after 20 iterations, because the ECO stage routes every signal net again
-and the route stage's wires serve only its extraction. The run was then
-resumed in its own checkout and build folder with the route stage of
-48fcabb, whose script differs from HEAD's only in a comment (`make
-signoff` again, which redid the route stage and everything after it): its route stage stopped at 40
-markers, and its ECO stage's new route ended at zero markers. On the final
-stage's extraction it reads **-230.7 ps of SS setup on 232 endpoints,
-TNS -11.8 ns** (-412.3 ps, 236 endpoints, -31.0 ns on the sign-off run of
-78f1fc9), SS hold +14.2 ps and FF hold +2.6 ps in func, 2,260 slew and 37
-capacitance misses at SS; scan shift and the reset check pass. The worst
-path is the track queue's chain to the L2 port's credits, launched at
-454.8 ps and captured at 402.6 ps (runs/resumed_paths.txt; layout
-runs/routed_resumed.png). Its `signoff run` was still running when this
-commit was made; by then it had reported slack failing on SS setup
-(-230.7 ps, 232 endpoints, 11.78 ns in all) and on hold in shift (-21.8,
--12.0 and -13.4 ps at SS, TT and FF, from `scan_en`), with setup at TT
-met, so that the pending row of TT setup fails as stale; electrical open
-(2,181 slew and 36 capacitance misses at SS, 868 and 36 at TT, 601 and
-37 at FF); and size, structure, placement, grid, design, equivalence,
-crossings, LVS, coverage, parasitics, corners, macros, bench, RTL, power,
-gate simulation, IR, routing, DRC and mutants passing. The clock checks
-and the verdict line were not in, and the own `check-targets` failed on
-placed cells only (96,454 against 95,000). The README's table keeps the
-sign-off run of 78f1fc9 (runs, Constraints on parasitics and a second
-ECO round). HEAD's flow
-differs from that run's in the global-route stage, which since da4115c
-locks the clock cells before new cells join their fences (below); that
-change was not run on its database.
+in every stage, and the tree stage splits every leaf of at least 8 flops
+whose box measures more than 60 um, the cause of the clock-pin slew
+misses (runs, Constraints on parasitics and a second ECO round).
 
 Since 0417760, three changes were tried against the cause of a miss and
 judged at global route (runs, Landing state with the L2 port; Nets between
@@ -195,31 +179,33 @@ of 78f1fc9), the port skew of clk at every corner, and output setup
 (-51.4 ps to `scan_out[3]` on the run of 2ad924b, met once the ECO stage
 read the port budgets as sign-off does).
 
-Open, with the figures of the sign-off run of 78f1fc9 (best routed figure
-where it differs):
+Closed by the resumed sign-off run of 0417760: setup at TT and FF, and
+the clock-pin slew at TT (79.0 ps on 9 pins on the run of 78f1fc9, met
+since the tree stage splits wide leaves).
 
-- setup at SS: -412.3 ps on 236 endpoints, TNS -31.0 ns (-356.5 ps on 364
-  on the run of 2ad924b; best routed -184.1 ps on the run of 6473c0f
-  before its ECO stage, -114.5 ps there with Vt swaps; -230.7 ps on 232
-  endpoints, TNS -11.8 ns, at the final stage of the run of 0417760
-  resumed from its route stage, the flow's own figure); the sequencer's
-  track counter in the south-east, launched at 462 ps, through 19 gates to
-  the L2 port's credits, captured at 399 ps, set by the wires of the ECO
-  stage's new route and by an RTL chain across the die (track count, the
-  landing's staging write, the swizzle converter's go, its beat reserve,
-  the credits, all in one cycle); at TT -128.7 ps on 8 endpoints; FF passes;
-- hold in shift: -24.7, -14.0 and -10.2 ps at SS, TT and FF, from
+Open, with the figures of the sign-off run of 0417760 resumed from its
+route stage (best routed figure where it differs):
+
+- setup at SS: -230.7 ps on 232 endpoints, TNS -11.8 ns (-412.3 ps on 236
+  on the run of 78f1fc9, -356.5 ps on 364 on that of 2ad924b; best routed
+  -184.1 ps on the run of 6473c0f before its ECO stage, -114.5 ps there
+  with Vt swaps); the sequencer's track queue in the south-east, launched
+  at 454.8 ps, through 19 gates to the L2 port's credits, captured at
+  402.6 ps, set by the wires of the ECO stage's new route (-34.0 ps on
+  estimates after its repair, -297.4 ps after the new route, -230.7 ps
+  after its Vt swaps) and by an RTL chain across the die (track queue
+  head, the landing's staging write, the swizzle converter's go, its beat
+  reserve, the credits, all in one cycle);
+- hold in shift: -21.8, -12.0 and -13.4 ps at SS, TT and FF, from
   `scan_en` to the scan-enable pins of `u_axi_reset.reset_out_n` and the
   pass registers; the ECO stage repairs them before its new route, which
   moves them again;
-- clock-pin slew at TT: 79.0 ps against 60 on 9 pins of lane 0's result
-  registers, whose leaf, a BUFx8, drives 21 flops across 92 by 15 um; the
-  tree stage splits such leaves since 0417760, not yet through a
-  sign-off run; clk skew 180.8 ps at SS on the
-  run of 6473c0f (`make check-targets`);
-- slew and capacitance: 2,173 and 36 pins at SS (4,613 and 182 on the
-  routed block before the ECO stage);
-- placed cells: 96,386 against the plan's budget of 95,000;
+- slew and capacitance: 2,181 and 36 pins at SS (4,667 and 186 on the
+  routed block before the ECO stage); clk skew 180.4 ps at SS and a
+  clock-tree slew of 272.8 ps at the input of staging bank 0's read clock
+  gate (`make check-targets`; the SDC sets no tree slew limit, so these
+  are reported, not judged);
+- placed cells: 96,454 against the plan's budget of 95,000;
 - setup at global route: -63.1 ps after repair on the platform's layer
   values, -135.4 ps on the values fitted to the extraction, against the
   goal of -50 ps;
@@ -237,46 +223,50 @@ holds that outline as fixed, and the sign-off configuration holds it as
 goals. Any later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
-Figures come from four runs. The first full pass ran the stage scripts of
+Figures come from five runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
 sign-off). The release run ran fbb9422 from a clean checkout (runs,
 Release run), and the sign-off run of 6473c0f did the same (runs,
 Sign-off run with the clock routed first). The sign-off run of 78f1fc9,
 whose flow is HEAD's but for 0417760, ran from the ECO stage on in a copy of that run's
-build folder (runs, Vt swap after routing). Their columns hold the
+build folder (runs, Vt swap after routing). The sign-off run of 0417760
+from a clean checkout died in its route stage and was resumed from there
+in its own checkout and build folder with the route stage of 48fcabb
+(runs, Constraints on parasitics and a second ECO round); its flow is
+HEAD's but for the clock-cell lock of da4115c. Their columns hold the
 sign-off command's figures, or the named own script's. The
 figures of the sign-off run of 537c2bd are in its record (runs, Sign-off
 run with the clock wires kept).
 
-| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) | Sign-off run (6473c0f) | Sign-off run (78f1fc9, from the ECO stage) |
-|---|---|---|---|---|---|
-| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair | -356.2 ps, 1,005 endpoints; -184.1 ps before the ECO stage; -63.1 ps at global route after repair (-135.4 ps on fitted layer values) | -412.3 ps, 236 endpoints, TNS -31.0 ns; -184.1 ps before the ECO stage (-114.5 ps there with Vt swaps, trial) |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps | -66.2 ps (4 endpoints) and met | -128.7 ps (8 endpoints) and met |
-| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs | -71.4 ps on 2 outputs | met |
-| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) | func: met at all three (+14.0, +11.1, +1.6 ps); shift: -22.2, -10.6 and -8.7 ps | func: met at all three (+16.7, +11.0, +2.6 ps); shift: -24.7, -14.0 and -10.2 ps |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers | met at every corner | met at every corner |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins | 81.4 ps on 9 pins | 79.0 ps on 9 pins |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS | 2,221 slew and 34 capacitance misses at SS | 2,173 slew and 36 capacitance misses at SS |
-| nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) |
-| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage | 2,343 after the tree, 198 more in the ECO stage | 2,343 after the tree, 201 more in the ECO stage |
-| expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 | 8 | 8 |
-| texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 | 10 | 10 |
-| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) | 13 | 13 |
-| placed cells | about 50,000; plan budget 95,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` | 96,384 (86,819 at synthesis) against the plan's 95,000, `make check-targets` | 96,386 against the plan's 95,000; the swaps add none |
-| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` | 4.13%, `make check-targets` | 6.89%, `make check-targets` |
-| starting utilization | 48% | 48.00% | 48.06% | 48.06% | 48.06% |
-| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same | the same | the same |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out | 536 of 536 in the band, +127.4 ps in, +282.9 ps out | 536 of 536 in the band, +129.1 ps in, +282.1 ps out |
-| exceptions on register-file paths | none | none | none | none | none |
-| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only |
-| routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers | 0 markers | 0 markers |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean | DRC clean beyond the 59,775 stock markers of the windows run, LVS clean | DRC clean beyond the 59,545 stock markers of the windows run, LVS clean |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW | 1.22% (8.5 mV, VSS) and 0.83% (VDD) at 62.6 mW | 1.21% (8.4 mV, VSS) and 0.81% (VDD) at 62.9 mW |
-| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% | 96.7%, 90% | 96.7%, 90% |
-| netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal | proved equal | proved equal |
-| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains |
-| no control output unknown after reset | none | none | none (`make xcheck`) | none (`make xcheck`) | none (`make xcheck`) |
+| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) | Sign-off run (6473c0f) | Sign-off run (78f1fc9, from the ECO stage) | Sign-off run (0417760, resumed from the route stage) |
+|---|---|---|---|---|---|---|
+| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair | -356.2 ps, 1,005 endpoints; -184.1 ps before the ECO stage; -63.1 ps at global route after repair (-135.4 ps on fitted layer values) | -412.3 ps, 236 endpoints, TNS -31.0 ns; -184.1 ps before the ECO stage (-114.5 ps there with Vt swaps, trial) | -230.7 ps, 232 endpoints, TNS -11.8 ns; -175.8 ps before the ECO stage; -60.2 ps at global route after repair |
+| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps | -66.2 ps (4 endpoints) and met | -128.7 ps (8 endpoints) and met | met and met |
+| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs | -71.4 ps on 2 outputs | met | met |
+| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) | func: met at all three (+14.0, +11.1, +1.6 ps); shift: -22.2, -10.6 and -8.7 ps | func: met at all three (+16.7, +11.0, +2.6 ps); shift: -24.7, -14.0 and -10.2 ps | func: met at all three (+14.2 and +2.6 ps at SS and FF, final stage); shift: -21.8, -12.0 and -13.4 ps |
+| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers | met at every corner | met at every corner | met at every corner |
+| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins | 81.4 ps on 9 pins | 79.0 ps on 9 pins | met |
+| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS | 2,221 slew and 34 capacitance misses at SS | 2,173 slew and 36 capacitance misses at SS | 2,181 slew and 36 capacitance misses at SS |
+| nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) |
+| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage | 2,343 after the tree, 198 more in the ECO stage | 2,343 after the tree, 201 more in the ECO stage | 2,335 after the tree, 246 more in the ECO stage |
+| expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 | 8 | 8 | 8 |
+| texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 | 10 | 10 | 10 |
+| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) | 13 | 13 | 13 |
+| placed cells | about 50,000; plan budget 95,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` | 96,384 (86,819 at synthesis) against the plan's 95,000, `make check-targets` | 96,386 against the plan's 95,000; the swaps add none | 96,454 against the plan's 95,000 (86,819 at synthesis) |
+| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` | 4.13%, `make check-targets` | 6.89%, `make check-targets` | 6.14%, `make check-targets` |
+| starting utilization | 48% | 48.00% | 48.06% | 48.06% | 48.06% | 48.06% |
+| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same | the same | the same | the same |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out | 536 of 536 in the band, +127.4 ps in, +282.9 ps out | 536 of 536 in the band, +129.1 ps in, +282.1 ps out | 536 of 536 in the band, +163.5 ps in, +242.8 ps out |
+| exceptions on register-file paths | none | none | none | none | none | none |
+| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only |
+| routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers | 0 markers | 0 markers | 0 markers |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean | DRC clean beyond the 59,775 stock markers of the windows run, LVS clean | DRC clean beyond the 59,545 stock markers of the windows run, LVS clean | DRC clean beyond the 59,945 stock markers of the windows run, LVS clean |
+| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW | 1.22% (8.5 mV, VSS) and 0.83% (VDD) at 62.6 mW | 1.21% (8.4 mV, VSS) and 0.81% (VDD) at 62.9 mW | 1.19% (8.3 mV, VSS) and 0.80% (VDD) at 62.8 mW |
+| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% | 96.7%, 90% | 96.7%, 90% | 96.7%, 90% |
+| netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal | proved equal | proved equal | proved equal |
+| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains |
+| no control output unknown after reset | none | none | none (`make xcheck`) | none (`make xcheck`) | none (`make xcheck`) | none (`make xcheck`) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
