@@ -695,8 +695,15 @@ keeps a setup margin, so that a hold cell does not undo setup:
   clock again moved the arrivals that hold was repaired on;
 * after the ECO stage's new route: setup again on its extraction, by Vt
   swaps alone. Every LVT logic cell on a failing SS path takes its SLVT
-  twin, which has the same outline and pins, so no wire moves; flops keep
-  LVT.
+  twin, which has the same outline and pins, so no wire moves; a flop at
+  either end takes its twin only where hold keeps 15 ps;
+* then hold from ``scan_en`` in rounds on each new extraction: while a
+  scan-enable pin has less than 10 ps of hold at SS or FF with ``scan_en``
+  free, one delay cell goes between the ``scan_en`` port and its buffer,
+  sized for the worst pin. The new route moves the port buffer's short
+  paths by tens of picoseconds, and a delay at the port moves the whole
+  scan-enable tree while only the two nets at the port are routed again.
+  Shift gives ``scan_en`` 4 ns of its 10 ns period, and func holds it at 0.
 
 The 5 ps of hold left inside the block is for the top, which times the
 block flat with its neighbours and can read hold a few picoseconds worse

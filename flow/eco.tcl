@@ -11,8 +11,72 @@ file mkdir $reports
 # it reads and drops the router's patches, so a session that extracts never
 # writes a database. The router gets the memory of the machine to itself.
 if {![info exists ::env(ECO_STEP)]} {
-  foreach step {before repair route extract swap} {
-    exec env ECO_STEP=$step openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+  proc eco_step {step {round 0}} {
+    exec env ECO_STEP=$step ECO_ROUND=$round openroad -no_init -exit -threads $::threads [info script] >@ stdout 2>@ stderr
+  }
+  # ECO_FROM restarts the stage at a step whose inputs are on disk.
+  set steps {before repair route extract swap hold}
+  set first [lsearch $steps [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "before"}]]
+  if {$first < 0} {
+    error "ECO_FROM must be one of $steps"
+  }
+  foreach step [lrange $steps $first end-1] {
+    eco_step $step
+  }
+
+  # Hold rounds on the routed block: three with cells, and a last one that
+  # only times the result. The router, keeping the other wires, can find no
+  # access point on a pin of a net that the round did not touch (DRT-1231);
+  # the round is then made again with that net's wires removed as well,
+  # which the machine's notes on ECO routes give as the cure.
+  proc eco_route_step {step round log} {
+    set status [catch {exec env ECO_STEP=$step ECO_ROUND=$round openroad -no_init -exit -threads $::threads \
+        [info script] |& tee $log >@ stdout} message]
+    if {!$status} {
+      return {}
+    }
+    set pins {}
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $file
+    if {![llength $pins]} {
+      error "$step round $round: $message"
+    }
+    return [lsort -unique $pins]
+  }
+
+  set last swapped
+  set access_pins {}
+  for {set round 1} {$round <= 4} {incr round} {
+    for {set attempt 1} {1} {incr attempt} {
+      set file [open $out/hold_access_pins w]
+      puts $file [join $access_pins \n]
+      close $file
+      eco_step hold $round
+      set file [open $out/hold_cells]
+      set count [string trim [read $file]]
+      close $file
+      if {$count == 0 || $round == 4} break
+      set pins [eco_route_step hold_route $round $reports/hold_route$round.log]
+      if {![llength $pins]} break
+      if {$attempt == 4} {
+        error "hold round $round: DRT-1231 after $attempt attempts on $pins"
+      }
+      lappend access_pins {*}$pins
+      puts "hold round $round: DRT-1231 on $pins, made again with their nets' wires removed"
+    }
+    if {$count == 0 || $round == 4} break
+    eco_step hold_extract $round
+    set last held_routed
+  }
+  file copy -force $out/$design.$last.odb $out/$design.odb
+  if {$last ne "swapped"} {
+    file rename -force $reports/drc.rpt $reports/drc.full.rpt
+    file copy -force $reports/drc.hold[expr {$round - 1}].rpt $reports/drc.rpt
   }
   exit
 }
@@ -356,7 +420,7 @@ if {$step eq "swap"} {
     }
     puts "VT swap round $round: [dict size $cells] logic cells, [dict size $flops] flops"
   }
-  write_db $out/$design.odb
+  write_db $out/$design.swapped.odb
 
   set report [open $reports/eco_changes.rpt a]
   puts $report "\nVT SWAPPED AFTER THE ROUTE ([llength $swapped])"
@@ -367,3 +431,189 @@ if {$step eq "swap"} {
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.after.rpt
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.after.rpt
 }
+
+# HOLD FROM SCAN_EN AFTER THE ROUTE
+# The repair step mends hold with scan_en free before the new route, and
+# the new route moves the short paths from the scan_en port buffer to the
+# scan-enable pins again: on the run of 0417760 resumed from its route
+# stage, sign-off read -21.8, -12.0 and -13.4 ps of shift hold at SS, TT
+# and FF on 17, 6 and 12 such pins (u_axi_reset.reset_out_n/SE and pass
+# registers, all on the port buffer's own net). Each round times the routed
+# block on its own extraction with scan_en free and, while a scan-enable
+# pin has less hold than the margin at SS or FF, puts one delay cell
+# between the scan_en port and its loads, sized for the worst pin. That
+# delays the whole scan-enable tree and touches only the two-pin nets at
+# the port; shift gives scan_en 4 ns of a 10 ns period, and func holds it
+# at 0. A delay cell in front of each failing pin instead (41 of them)
+# opened the port buffer's 77-pin net, whose other pins then lost their
+# extracted parasitics. The cell is timed in the next round, on the next
+# extraction.
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Delays at the smallest input slew and load of the LVT Liberty tables, ps
+set hold_cell_delays {SS {19.0 28.6 39.5 51.6} FF {11.0 16.6 22.7 29.6}}
+
+if {$step eq "hold"} {
+  set round $::env(ECO_ROUND)
+  if {$round == 1} {
+    read_db $out/$design.swapped.odb
+    read_timing $out/$design.after.spef
+  } else {
+    read_db $out/$design.held_routed.odb
+    read_timing $out/$design.hold.spef
+  }
+  read_parasitic_estimates
+  set_thread_count $threads
+  set block [ord::get_db_block]
+  timing_summary $reports/timing.hold$round.rpt
+  electrical_summary hold$round
+
+  unset_case_analysis [get_ports scan_en]
+  set misses [dict create]
+  set worst {SS 1e30 FF 1e30}
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -from [get_ports scan_en] \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set slack [get_property $path slack]
+      dict set misses [get_full_name [get_property $path endpoint]] $corner $slack
+      dict set worst $corner [expr {min([dict get $worst $corner], $slack)}]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+
+  set report [open $reports/eco_changes.rpt a]
+  puts $report "\nHOLD ROUND $round: [dict size $misses] scan-enable pins under $hold_margin ps of hold from scan_en at SS or FF"
+  dict for {pin slacks} $misses {
+    puts $report [format "  %s (%s)" $pin [join [lmap {corner slack} $slacks {format "%s %.1f ps" $corner $slack}] ", "]]
+  }
+  set inserted 0
+  if {$round <= 3 && [dict size $misses]} {
+    set index 0
+    while {$index < 3} {
+      set enough 1
+      dict for {corner slack} $worst {
+        if {$slack < 1e30 && [lindex [dict get $hold_cell_delays $corner] $index] < $hold_margin - $slack} {
+          set enough 0
+        }
+      }
+      if {$enough} break
+      incr index
+    }
+    set cell [lindex $hold_cells $index]
+
+    global_route_layers
+    global_route -start_incremental -allow_congestion
+    unset_dont_use [get_lib_cells $hold_cells]
+    set port_net [$block findNet scan_en]
+    set loads {}
+    set changed [dict create scan_en 1]
+    foreach iterm [$port_net getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set load_inst [$iterm getInst]
+    }
+    if {![llength $loads]} {
+      error "hold step: the scan_en port drives no cell"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$load_inst getLocation] x y
+    set name hold_scan_en_${round}_
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name ${name}net
+    # insert_buffer may append a number to the names that it is given.
+    set found [get_cells -quiet ${name}*]
+    if {[llength $found] != 1} {
+      error "hold step: insert_buffer made no single cell $name* at the scan_en port ([llength $found] found)"
+    }
+    set new [sta::sta_to_db_inst $found]
+    foreach iterm [$new getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+    set_dont_use $dont_use_cells
+    puts $report [format "%s %s between the scan_en port and its %d loads (worst SS %.1f ps, FF %.1f ps)" \
+        [$new getName] $cell [llength $loads] [dict get $worst SS] [dict get $worst FF]]
+    incr inserted
+
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $new} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "Joined [join_fences $block] new cells to their fences"
+    detailed_placement -max_displacement {2000 400}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name [dict keys $changed] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+
+    # Nets of pins where an earlier attempt's router found no access point.
+    # Each is connected again, so that the global router routes it anew.
+    set file [open $out/hold_access_pins]
+    set access_pins [split [string trim [read $file]] \n]
+    close $file
+    foreach pin $access_pins {
+      # The router prints the name with its brackets escaped.
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "hold step: instance of pin $pin not found"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "hold step: pin $pin not found"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      $iterm disconnect
+      $iterm connect $net
+      dict set changed [$net getName] 1
+    }
+    global_route -end_incremental -allow_congestion
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    write_db $out/$design.held.odb
+    puts $report "nets routed again: [lsort [dict keys $changed]]"
+  }
+  close $report
+  set file [open $out/hold_cells w]
+  puts $file $inserted
+  close $file
+}
+
+# DETAILED ROUTE OF A HOLD ROUND
+# The router keeps every wire and routes the nets that the round cleared.
+if {$step eq "hold_route"} {
+  set round $::env(ECO_ROUND)
+  read_db $out/$design.held.odb
+  set_thread_count $threads
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $reports/drc.hold$round.rpt -verbose 1
+  write_db $out/$design.held_routed.odb
+}
+
+# EXTRACTION OF A HOLD ROUND
+if {$step eq "hold_extract"} {
+  read_db $out/$design.held_routed.odb
+  set_thread_count $threads
+  extract $out/$design.hold.spef
+}
+

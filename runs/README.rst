@@ -631,3 +631,23 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 40 markers after the route stage's 20 iterations; 0 after the ECO stage's route
      - not counted
      - Constraints on parasitics and a second ECO round
+   * - trial H: hold rounds from scan_en on the routed block
+     - flow/eco.tcl of this record's commit, on the ECO database of the resumed run of 0417760
+     - ECO hold rounds and final stage, 6 threads; ``signoff run --only parasitics,slack``
+     - -230.7 at the final stage (unchanged)
+     - -11,778 at the final stage (unchanged)
+     - shift met at SS, TT and FF (sign-off slack check; -21.8, -12.0, -13.4 before); func SS +14.2, FF +2.6
+     - 0
+     - 0 markers after the hold round's route (one DRT-1231 retry)
+     - one HB4xp67 added
+     - Hold from scan_en after the route
+   * - trial S: setup round on the routed block
+     - runs/trials/setup_round_steps.tcl, on the same database
+     - stopped in repair_timing (RSZ-0074 with guides loaded, segmentation fault without)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not routed
+     - not counted
+     - Hold from scan_en after the route

@@ -98,6 +98,17 @@ the zones; Repair with margins on placement estimates):
   2,908 and 117, but 2,507 more cells and -103.6 ps; not taken yet, the
   next change to route.
 
+Since the resumed run, the ECO stage ends with hold rounds from
+`scan_en` on the routed block (runs, Hold from scan_en after the route):
+while a scan-enable pin has less than 10 ps of hold at SS or FF, one delay
+cell goes between the `scan_en` port and its buffer, and only the two nets
+at the port are routed again. On the resumed run's ECO database (trial H)
+one HB4xp67 left no pin under the margin, and the sign-off command's slack
+check found shift hold met at SS, TT and FF, with func timing, slew and
+route markers unchanged. The pending rows of shift hold stay until a
+sign-off run of the flow shows them met. A setup round by the same means
+(trial S) stopped in repair_timing and was not taken.
+
 The last uninterrupted run from an empty build folder is the sign-off run
 of 6473c0f (4 h 38 min; runs, Sign-off run with the clock routed first),
 whose flow differs from HEAD's in the ECO stage and by 0417760. It gave
@@ -410,8 +421,19 @@ ps on that run. Keeping the
 - The tree stage's split of long leaves (at least 8 flops over more than
   60 um) takes its limits from the one leaf that missed the clock-pin
   slew limit on the sign-off run of 78f1fc9, not from a derivation of
-  slew against span, and the split leaves have not been through a routed
-  run yet.
+  slew against span; on the resumed sign-off run of 0417760 the clock-pin
+  slew at TT was met.
+- The ECO stage's hold rounds keep every other wire, and the detailed
+  router can then find no access point on a pin of a net that the round
+  did not touch (DRT-1231, on `g_lane[1].u_lane.partial_carry[95]/SE` in
+  trial H). The round is made again with that net's wires removed, up to
+  four times, and the stage stops with an error after that. The rounds
+  time the delay cell only on the next round's extraction, and TT is not
+  timed in the flow; the 10 ps margin at SS and FF covers it on trial H.
+- A setup repair on the routed block that keeps the other wires (trial S)
+  stopped in repair_timing with RSZ-0074 when the saved guides were
+  loaded, and with a segmentation fault when they were not (runs, Hold
+  from scan_en after the route).
 - The route stage ends with markers that its own iterations do not clear
   (8 on the run of 6473c0f: two nets, each joining cells at y 82 um in
   channel C0 to cells in channel C1, 4 um below the macro row's top edge,
