@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the plan and the specification, and the test or run
-that covers it. Rows R11 to R13 come from a second reading of the plan. A
+that covers it. Rows R11 to R13 come from a second reading of the plan, and
+rows R18 to R20 from the review of the landing register, the one change to
+the architecture after RTL freeze. A
 "covered by" entry names a testbench run (``+test=NAME``) or a flow run
 record under runs/.
 
@@ -200,6 +202,41 @@ the west pin pitch and the pass pins were recomputed and hold.
      - ``make macro-crossings`` at global route and on the final database
        (no net over a macro); none on the final layouts of the fourth full
        pass, the release run and the sign-off run of 537c2bd
+   * - R18
+     - After the landing register, the return pop is still decided from the
+       track queue's head in the south-east and drives the return buffer's
+       pop, count and entry clock-gate enables in the north-west in the same
+       cycle: -258.1 ps into ``u_return.g_entry[0].u_entry_gate`` on the
+       sign-off run of 78f1fc9.
+     - high
+     - Open. The landing decision no longer shares gates with the plane-store
+       write, so the track queue and the beat and half counters can join the
+       north-west fence beside the return buffer; not yet run.
+     - endpoint grouping at global route and in the final stage
+       (runs/trials/gr_endpoints.tcl, final_endpoints.tcl): no failing
+       endpoint from the track queue into the return buffer. At global
+       route the track queue's worst path is +41.2 ps with the landing
+       register (runs, Landing register)
+   * - R19
+     - A plane-store beat takes the head for two cycles and is popped with
+       its second half, so its first half is written from the word
+       register in a cycle without a pop; a word register loaded only on a
+       pop would write the previous pop's word.
+     - low
+     - The word register follows the head in every cycle with a valid
+       return, and the plan states the write cycles of both halves and that
+       only descriptors with reads take the extra cycle.
+     - bench runs with T to X conversions, whose written tiles are
+       compared with the reference model (``workload``, ``hazard``), and
+       the plane-store read and write assertion
+   * - R20
+     - The landing register adds 385 cells (272 flops) to a design whose
+       placed cells already stood at 96,454 against the plan's 95,000.
+     - low
+     - The plan's size section gives the new netlist, and the budget keeps
+       its total by a smaller share for slew and setup repair.
+     - ``make check-targets`` (placed cells); still over on the last
+       sign-off run
 
 Two further results need no fix and are stated in the plan:
 

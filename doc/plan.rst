@@ -288,6 +288,24 @@ X to T then takes 4 pair writes and 4 pair reads, 8 bank cycles of its 10,
 and P to X takes 2 pair writes and 2 pair reads of its 8. Pair writes win over
 reads. SRAM contents are never reset: valid state lives in flops.
 
+A returned beat leaves the L2 port's return buffer in the cycle that the head
+of the track queue accepts it, and it is written one cycle later. The L2 port
+registers the buffer's head word in every cycle in which a return is valid.
+In each cycle in which the head takes a beat, the sequencer registers the
+slot, kind, beat number and plane-store half, and a plane-store beat, which
+takes two cycles, is popped with its second half, so its halves are written
+in the cycle of its pop and the cycle after. The pair write, the plane-store
+write and the entry's landed flag are driven from these registers. So are the
+converters' ``staging_busy`` and ``plane_busy``, because the converters sit
+across the die from the track queue and no gate may lie between them. A
+converter holds its read in any cycle in which its memory is written. The
+entry's landed flag is set at the end of the cycle in which its last write
+reaches the wrapper, and the first read of the slot reaches the wrapper five
+cycles after that write, so a slot is never read before its last beat is
+written. The landing register adds one cycle to the latency of a descriptor
+with reads, which the read-ahead hides in a stream. The return pop still
+follows the track queue's head in the same cycle.
+
 Clocks and crossings
 --------------------
 
@@ -419,8 +437,12 @@ the cells that the flow adds.
 Size of the frozen netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis of the frozen RTL gives 86,825 cells and 19,014 um2, with 18,738
-flops. Registers keep their module path, and the floorplan stage gives each
+Synthesis of the frozen RTL gave 86,825 cells and 19,014 um2, with 18,738
+flops. The landing register, the one change after freeze (runs, Landing
+register), adds 256 flops and a clock gate in ``l2_port`` (north-west) and
+16 flops in ``tile_sequencer`` (south-east): synthesis now gives 87,210
+cells and 19,093 um2, with 19,010 flops. The region table below is of the
+netlist before that change. Registers keep their module path, and the floorplan stage gives each
 gate the region that holds most of its loads (a channel only the gates that
 serve it alone), so the cells of each region below come from the synthesized
 netlist after the scan swap.
@@ -478,21 +500,22 @@ stitched after the tree, so a shift hop stays inside one leaf.
 
    * - Share
      - Cells
-   * - frozen netlist
-     - 86,825
+   * - netlist with the landing register
+     - 87,210
    * - port buffers
      - 1,900
    * - clock tree
      - 1,300
    * - slew and setup repair
-     - 3,000
+     - 2,615
    * - hold repair
      - 2,000
    * - total placed, without taps and fill
      - 95,000
 
 The placed-cell check counts every placed cell except taps, fill and decap
-against this total.
+against this total. The landing register's 385 cells come out of the share
+for slew and setup repair, so that the total stays at 95,000.
 
 Floorplan
 ---------

@@ -144,8 +144,8 @@ module depth_convert #(
   logic [38:0]  write_request_data;
   logic         write_request_space;
   logic         return_valid;
-  logic [255:0] return_data;
   logic         return_pop;
+  logic [255:0] return_word;
   logic [2:0]   beat_push;
   logic [767:0] beat_data;
   logic [2:0]   beat_burst_last;
@@ -178,8 +178,8 @@ module depth_convert #(
     .write_request_data   (write_request_data),
     .write_request_space  (write_request_space),
     .return_valid         (return_valid),
-    .return_data          (return_data),
     .return_pop           (return_pop),
+    .return_word          (return_word),
     .beat_push            (beat_push),
     .beat_data            (beat_data),
     .beat_burst_last      (beat_burst_last),
@@ -190,10 +190,11 @@ module depth_convert #(
   );
 
   // TILE SEQUENCER
-  logic       land_valid;
+  logic       pair_hold;
+  logic       pair_write;
   logic [1:0] land_kind;
   logic [5:0] land_slot;
-  logic [2:0] land_beat;
+  logic [1:0] land_pair;
   logic       plane_write;
   logic [7:0] plane_write_address;
   logic       plane_half;
@@ -240,10 +241,11 @@ module depth_convert #(
     .descriptor_written  (descriptor_written),
     .return_valid        (return_valid),
     .return_pop          (return_pop),
-    .land_valid          (land_valid),
+    .pair_hold           (pair_hold),
+    .pair_write          (pair_write),
     .land_kind           (land_kind),
     .land_slot           (land_slot),
-    .land_beat           (land_beat),
+    .land_pair           (land_pair),
     .plane_write         (plane_write),
     .plane_address       (plane_write_address),
     .plane_half          (plane_half),
@@ -264,7 +266,6 @@ module depth_convert #(
   );
 
   // STAGING AND PLANE STORE
-  logic         pair_write;
   logic         swizzle_staging_read;
   logic [7:0]   swizzle_staging_address;
   logic         expand_staging_read;
@@ -281,13 +282,14 @@ module depth_convert #(
   staging_buffer u_staging (
     .clk            (clk),
     .rst_n          (port_rst_n),
+    .reset_pin_n    (rst_n),
     .scan_en        (scan_en),
-    .land_valid     (land_valid),
+    .pair_hold      (pair_hold),
+    .pair_write     (pair_write),
     .land_kind      (land_kind),
     .land_slot      (land_slot),
-    .land_beat      (land_beat),
-    .land_data      (return_data),
-    .pair_write     (pair_write),
+    .land_pair      (land_pair),
+    .land_data      (return_word),
     .read_request   (swizzle_staging_read | expand_staging_read),
     .read_address_0 (staging_address),
     .read_address_1 (staging_address),
@@ -297,10 +299,11 @@ module depth_convert #(
   plane_store u_plane_store (
     .clk           (clk),
     .rst_n         (port_rst_n),
+    .reset_pin_n   (rst_n),
     .scan_en       (scan_en),
     .write_request (plane_write),
     .write_address (plane_write_address),
-    .write_data    (plane_half ? return_data[255:128] : return_data[127:0]),
+    .write_data    (plane_half ? return_word[255:128] : return_word[127:0]),
     .read_request  (plane_read),
     .read_address  (plane_read_address),
     .read_data     (plane_data)

@@ -26,8 +26,8 @@ module l2_port #(
   output logic         write_request_space,
 
   output logic         return_valid,
-  output logic [255:0] return_data,
   input  logic         return_pop,
+  output logic [255:0] return_word,              // head word of the cycle before
 
   input  logic [2:0]   beat_push,                // swizzle, expand, pack
   input  logic [767:0] beat_data,
@@ -104,6 +104,9 @@ module l2_port #(
   );
 
   // READ RETURN
+  logic [255:0] return_head;
+  logic         word_clk;
+
   input_skid #(.WIDTH(256)) u_return (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -113,9 +116,22 @@ module l2_port #(
     .in_ready  (l2_rd_ready),
     .in_data   (l2_rd_data),
     .out_valid (return_valid),
-    .out_data  (return_data),
+    .out_data  (return_head),
     .out_pop   (return_pop)
   );
+
+  // The landing writes a popped word one cycle after its pop, so the head is
+  // registered for it here, beside the return buffer.
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (return_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    return_word <= return_head;
+  end
 
   // WRITE BEATS
   // Only one converter pushes at a time, so the beat mux is an AND-OR.

@@ -2,6 +2,7 @@
 module plane_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_pin_n,      // checks only
   input  logic         scan_en,
   input  logic         write_request,
   input  logic [7:0]   write_address,
@@ -27,6 +28,13 @@ module plane_store (
       .write_data (write_data[64*half +: 64]),
       .read_data  (read_data[64*half +: 64])
     );
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n & reset_pin_n) begin
+      assert (!(write_request & read_request));
+    end
   end
 
 endmodule

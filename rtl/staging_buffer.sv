@@ -2,13 +2,14 @@
 module staging_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_pin_n,      // checks only
   input  logic         scan_en,
-  input  logic         land_valid,
+  input  logic         pair_hold,
+  input  logic         pair_write,
   input  logic [1:0]   land_kind,        // 0 X depth, 1 T depth, 2 record, 3 stencil
   input  logic [5:0]   land_slot,
-  input  logic [2:0]   land_beat,
+  input  logic [1:0]   land_pair,        // beat / 2
   input  logic [255:0] land_data,
-  output logic         pair_write,
   input  logic         read_request,
   input  logic [7:0]   read_address_0,
   input  logic [7:0]   read_address_1,
@@ -31,7 +32,7 @@ module staging_buffer (
   // BEAT PAIRING
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (land_valid & ~land_beat[0]),
+    .enable      (pair_hold),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -39,8 +40,6 @@ module staging_buffer (
   always_ff @(posedge hold_clk) begin
     hold_data <= land_data;
   end
-
-  assign pair_write = land_valid & land_beat[0];
 
   // WORD MAPPING
   // X beat (y2, x2, y1) goes to bank x2 ^ y1 at word (y2, y1), so the first beat
@@ -51,13 +50,13 @@ module staging_buffer (
     word_1 = 2'd1;
     case (land_kind)
       KIND_X: begin
-        swap = land_beat[1];
-        word_0 = {land_beat[2], land_beat[1]};
-        word_1 = {land_beat[2], ~land_beat[1]};
+        swap = land_pair[0];
+        word_0 = land_pair;
+        word_1 = {land_pair[1], ~land_pair[0]};
       end
       KIND_T: begin
-        word_0 = land_beat[2:1];
-        word_1 = land_beat[2:1];
+        word_0 = land_pair;
+        word_1 = land_pair;
       end
       KIND_RECORD: begin
         word_0 = 2'd0;
@@ -89,6 +88,15 @@ module staging_buffer (
         .write_data (bank_write_data[bank][128*half +: 128]),
         .read_data  (read_data[256*bank + 128*half +: 128])
       );
+    end
+  end
+
+  // CHECKS
+  // A read that met a pair write would be lost, so the converters hold their
+  // reads on staging_busy.
+  always_ff @(posedge clk) begin
+    if (rst_n & reset_pin_n) begin
+      assert (!(pair_write & read_request));
     end
   end
 

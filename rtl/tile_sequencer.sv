@@ -35,10 +35,11 @@ module tile_sequencer #(
 
   input  logic         return_valid,
   output logic         return_pop,
-  output logic         land_valid,
+  output logic         pair_hold,               // first beat of a pair, to the holding register
+  output logic         pair_write,
   output logic [1:0]   land_kind,
   output logic [5:0]   land_slot,
-  output logic [2:0]   land_beat,
+  output logic [1:0]   land_pair,               // beat / 2
   output logic         plane_write,
   output logic [7:0]   plane_address,
   output logic         plane_half,
@@ -187,7 +188,10 @@ module tile_sequencer #(
   logic [2:0]  beat;
   logic        half;
   logic        beat_done;
+  logic        land_take;
+  logic        plane_take;
   logic        land_done;
+  logic [2:0]  land_beat;
 
   // QUEUE ENTRIES
   logic [63:0] entry_valid;
@@ -363,7 +367,7 @@ module tile_sequencer #(
         end
 
         if ((read_op_write & (read_pointer == entry[5:0]) & read_skip)
-            | (land_done & (track_slot == entry[5:0]))) begin
+            | (land_done & (land_slot == entry[5:0]))) begin
           entry_landed[entry] <= 1'b1;
         end
       end
@@ -568,25 +572,19 @@ module tile_sequencer #(
   assign track_last = track_head[0];
 
   // A plane-store beat takes two cycles, one 128-bit word each.
-  assign plane_write = return_valid & track_valid & (track_kind == LAND_PLANE);
-  assign land_valid = return_valid & track_valid & (track_kind != LAND_PLANE);
-  assign return_pop = land_valid | (plane_write & half);
-  assign plane_address = {track_slot, beat[0], half};
-  assign plane_half = half;
-  assign land_kind = track_kind[1:0];
-  assign land_slot = track_slot;
-  assign land_beat = beat;
+  assign plane_take = return_valid & track_valid & (track_kind == LAND_PLANE);
+  assign land_take = return_valid & track_valid & (track_kind != LAND_PLANE);
+  assign return_pop = land_take | (plane_take & half);
 
   assign beat_done = (track_kind == LAND_X) | (track_kind == LAND_T) ? (beat == 3'd7) : (beat == 3'd1);
   assign track_pop = return_pop & beat_done;
-  assign land_done = track_pop & track_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= 3'd0;
       half <= 1'b0;
     end else begin
-      if (plane_write) begin
+      if (plane_take) begin
         half <= ~half;
       end
       if (track_pop) begin
@@ -596,6 +594,35 @@ module tile_sequencer #(
       end
     end
   end
+
+  // LANDING REGISTERS
+  // The landing acts one cycle after its pop, from these registers and the
+  // word register in the L2 port. The two writes are the converters' busy
+  // inputs, and the converters sit across the die from the track queue, so
+  // those inputs must come straight from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_hold <= 1'b0;
+      pair_write <= 1'b0;
+      plane_write <= 1'b0;
+      land_done <= 1'b0;
+    end else begin
+      pair_hold <= land_take & ~beat[0];
+      pair_write <= land_take & beat[0];
+      plane_write <= plane_take;
+      land_done <= track_pop & track_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_kind <= track_kind[1:0];
+    land_slot <= track_slot;
+    land_beat <= beat;
+    plane_half <= half;
+  end
+
+  assign land_pair = land_beat[2:1];
+  assign plane_address = {land_slot, land_beat[0], plane_half};
 
   // CONVERT ENGINE
   localparam logic [2:0] CONVERT_WAIT = 3'd0;

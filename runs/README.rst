@@ -651,3 +651,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not routed
      - not counted
      - Hold from scan_en after the route
+   * - landing register, judged at global route
+     - this record's commit (RTL), flow of 1e0a837 up to global route
+     - global route, 8 threads
+     - -106.7 at global route after repair (-455.3 before); track queue's worst +41.2 (-31.4 on the run of 0417760)
+     - -253 at global route after repair
+     - SS -13.2 (16), FF -19.7 (28) at global route after repair
+     - 0
+     - not routed
+     - 87,210 at synthesis (86,825 before)
+     - Landing register

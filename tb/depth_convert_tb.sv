@@ -10,6 +10,7 @@ module depth_convert_tb;
   localparam int COUNTER_DELAY = 7;  // clk cycles from a completion to its count, one spare
   localparam int AXI_PATIENCE = 20000;
   localparam int STALL_CYCLES = 400; // a port held low in a stall round
+  localparam int FORM_WINDOW = 8;    // cycles swept before a completion in the form sweep
   localparam int FAILURE_LIMIT = 20;
 
   localparam logic [11:0] CONTROL = 12'h000;
@@ -499,19 +500,28 @@ module depth_convert_tb;
     pushed++;
   endfunction
 
-  function automatic void push_probe(input int surface, input int source, input int destination);
+  function automatic void push_tile_probe(input int surface, input int tile, input int source,
+                                          input int destination);
     logic [63:0] word;
     logic [15:0] done;
     word = '0;
     word[1:0] = 2'(source);
     word[3:2] = 2'(destination);
     word[5:4] = 2'(surface);
-    word[31:8] = 24'(probe_tile);
+    word[31:8] = 24'(tile);
     word[43:32] = 12'(probe_tag);
-    done = {source == destination ? 2'd1 : 2'd0, 2'(destination), 12'(probe_tag)};
+    if (source == RESERVED || destination == RESERVED) begin
+      done = {2'd3, 2'(source), 12'(probe_tag)};
+    end else begin
+      done = {source == destination ? 2'd1 : 2'd0, 2'(destination), 12'(probe_tag)};
+    end
     push_descriptor(word, done, 1'b0);
-    probe_tile = probe_tile == 'hFF ? 'h40 : probe_tile + 1;
     probe_tag = (probe_tag + 1) % 4096;
+  endfunction
+
+  function automatic void push_probe(input int surface, input int source, input int destination);
+    push_tile_probe(surface, probe_tile, source, destination);
+    probe_tile = probe_tile == 'hFF ? 'h40 : probe_tile + 1;
   endfunction
 
   // SURFACE TABLE COPY
@@ -1228,6 +1238,58 @@ module depth_convert_tb;
     run_case("hazard");
     set_traffic(100, 100, 0, 10, 10, 100, 0, 100);
     run_case("hazard_sweep");
+    run_form_sweep();
+  endtask
+
+  // A rejected descriptor that settles in the cycle in which the older descriptor for its tile
+  // forms its completion must still pass that layout on. A round offers a T to T for a tile, then
+  // a rejected descriptor and another T to T for that tile, none of which makes L2 traffic. The
+  // rejected descriptor is taken from FORM_WINDOW cycles before the first completion to the cycle
+  // of it, and at each of those offsets it falls into every queue entry once.
+  task automatic run_form_sweep();
+    longint latency;
+    longint lag;
+    set_intake(1'b1);
+    latency = 0;
+    lag = 0;
+    for (int round = -1; round < (FORM_WINDOW + 1) * QUEUE_DEPTH; round++) begin
+      longint older;
+      longint offset;
+      longint taken;
+      longint pushed_at;
+      int     surface;
+      int     tile;
+      @(negedge clk);
+      case_base = pushed;
+      older = pushed;
+      surface = round & 3;
+      tile = probe_tile;
+      probe_tile = probe_tile == 'hFF ? 'h40 : probe_tile + 1;
+      push_tile_probe(surface, tile, T, T);
+      do begin
+        @(negedge clk);
+      end while (accepted <= older);
+      offset = round < 0 ? 0 : longint'(round / QUEUE_DEPTH - FORM_WINDOW);
+      while (round >= 0 && cycle < desc_accept_cycle[older % HISTORY] + latency + offset - lag) begin
+        @(negedge clk);
+      end
+      pushed_at = cycle;
+      push_tile_probe(surface, tile, T, RESERVED);
+      push_tile_probe(surface, tile, T, T);
+      wait_idle($sformatf("form sweep round %0d", round), 4000);
+      taken = desc_accept_cycle[(older + 1) % HISTORY];
+      if (round < 0) begin
+        latency = desc_done_cycle[older % HISTORY] - desc_accept_cycle[older % HISTORY];
+        lag = taken - pushed_at;
+        if (latency - lag < FORM_WINDOW) begin
+          fail($sformatf("form sweep: a T to T completes %0d cycles after it is taken, too soon to sweep",
+                         latency));
+        end
+      end else if (taken - desc_done_cycle[older % HISTORY] != offset) begin
+        fail($sformatf("form sweep round %0d: rejected descriptor taken %0d cycles from the older completion, not %0d",
+                       round, taken - desc_done_cycle[older % HISTORY], offset));
+      end
+    end
   endtask
 
   // The full_queue case must hold all 64 entries with every read issued, so that the

@@ -1,0 +1,152 @@
+Landing register
+================
+
+Cause
+-----
+
+The worst setup paths of the last sign-off runs start at the sequencer's
+track queue in the south-east and end at the L2 port's credits, the
+staging SRAM addresses and the swizzle converter's tokens in the
+north-west, all in one cycle (record Landing state with the L2 port; on
+the resumed sign-off run of 0417760, -230.7 ps at SS into
+``u_l2_port.beat_credits[3]``). The chain is in the RTL:
+
+- the track queue's head gives ``land_valid`` and ``plane_write``;
+- ``land_valid`` and the beat number give the staging buffer's
+  ``pair_write``;
+- ``pair_write`` and ``plane_write`` are the converters' ``staging_busy``
+  and ``plane_busy``, which gate the swizzle converter's ``go``;
+- ``go`` selects its ``beat_reserve``, which the credits subtract in the
+  same cycle.
+
+Fencing the landing state beside the L2 port did not cut it, because
+synthesis shares the landing decision's gates with the plane-store write
+(record Landing state with the L2 port). Record Constraints on parasitics
+and a second ECO round names the RTL change that the paths call for.
+
+Change
+------
+
+The landing is registered (rtl/tile_sequencer.sv, rtl/l2_port.sv,
+rtl/staging_buffer.sv, rtl/plane_store.sv, rtl/depth_convert.sv). In the
+cycle that the track queue's head takes a returned beat, the sequencer
+registers the pair-hold and pair-write strobes, the plane-store write,
+the landed flag, the kind, slot, beat and half, and the L2 port registers
+the return buffer's head word beside the buffer (256 flops behind a clock
+gate enabled by ``return_valid``). The staging and plane-store writes and
+the entry's landed flag act one cycle later from these registers, so the
+converters' busy inputs are flops. The return pop itself still follows
+the track queue's head in the same cycle. The plan gives the hazards and
+why none occurs (Memories).
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (5a14cec)
+     - Landing register
+   * - bench: expand, texture cycles a tile; re-fit iteration
+     - 8, 10, 13
+     - 8, 10, 13
+   * - bench: workload start and end
+     - 182.5 ns, 2,656.5 ns
+     - 183.5 ns, 2,657.5 ns
+   * - coverage: lines, branches
+     - 100% (958), 100% (419)
+     - 100% (982), 100% (425)
+   * - mutants caught: all, control
+     - 96.7%, 90%
+     - 96.7%, 95%
+   * - synthesis: cells, flops, clock gates, area
+     - 86,825, 18,738, 162, 19,014.3 um2
+     - 87,210, 19,010, 163, 19,093.3 um2
+
+``make function`` (the sign-off command's design, bench, coverage and
+mutant checks), ``make model-test``, ``make lanes``, ``make reset-sweep``
+and ``make xcheck`` pass. Two assertions are new: a staging read never
+meets a pair write, and a plane-store read never meets a plane-store
+write. Tied to 0, ``staging_busy`` fired the first in each of the runs
+ops, workload, hazard and mixed_random, and ``plane_busy`` fired the
+second in three of them. The first mutant run left a new survivor, 109
+(``match_any`` stuck at 0 in the sequencer's settle logic for queue entry
+1), which needs a rejected descriptor that settles in the cycle its
+predecessor forms its completion; the hazard run now sweeps that case
+over every queue entry (form sweep), which catches it. Its own checks
+were seen to fail on a bad setting. Gate-level simulation was not run
+for this record.
+
+Global route
+------------
+
+The change was judged at global route: ``make groute NUM_CORES=8`` in its
+own build folder, against the sign-off run of 0417760 up to the same
+stage (flows equal but for the clock-cell lock of da4115c). The worst
+path from each group of start registers was read on global-route
+estimates by runs/trials/gr_from_cells.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, on estimates)
+     - Run of 0417760
+     - Landing register
+   * - tree stage before repair: SS setup
+     - -143.7 ps (969)
+     - -212.9 ps (748)
+   * - tree stage after repair: SS setup, FF hold, hold cells
+     - -23.8 ps (13), +4.2 ps, 2,335
+     - -50.2 ps (19), +1.9 ps, 2,234
+   * - global route before repair: SS setup
+     - -334.2 ps (2,108)
+     - -455.3 ps (1,801)
+   * - global-route overflow
+     - 0
+     - 0
+   * - global route after repair: SS setup
+     - -60.2 ps (10), TNS -148 ps
+     - -106.7 ps (16), TNS -253 ps
+   * - global route after repair: SS hold, FF hold
+     - -5.8 ps (2), -15.4 ps (158)
+     - -13.2 ps (16), -19.7 ps (28)
+   * - worst path from the track queue
+     - -31.4 ps, to ``u_l2_port.beat_credits[3]``
+     - +41.2 ps, to ``u_sequencer.u_track.count[4]``
+   * - worst path from the return buffer
+     - +14.3 ps
+     - +240.2 ps
+   * - worst path from the landing registers
+     - none
+     - +42.1 ps (slot and kind), +126.6 ps (plane write), +176.9 ps (pair strobes)
+
+The chain from the track queue to the credits is gone: the queue's worst
+path now ends inside the queue. The worst paths at global route are now
+lane 1's partial round to its result match (-106.7 ps) and the fit's seed
+column to its plane load (-16.6 ps), whose figures move by tens of
+picoseconds from one placement to the next (Known weaknesses in the
+README); the fit and lane paths also lead at the tree stage (-50.2 ps).
+
+Review
+------
+
+The change was reviewed from the requirements, the plan and the diff, by
+working cases cycle by cycle (doc/design_review.rst, rows R18 to R20). No
+functional fault was shown: a slot's first read reaches its wrapper five
+cycles after its last write; a delayed plane-store write holds the T to X
+read through both halves; the landing registers catch the pop cycle's
+slot, kind, beat and half before the head moves; a landing caught by reset
+leaves no write; the new clock gate is transparent in shift; the
+throughput and the credit accounting are unchanged. The review found the
+return pop still decided across the die in one cycle (R18, open: -258.1 ps
+into the return buffer's entry gate on the sign-off run of 78f1fc9), the
+plan's first wording of the plane-store halves (R19, fixed) and the cell
+count (R20).
+
+Not yet run
+-----------
+
+The change has not been routed or signed off in this record; gate-level
+simulation, the routed figures and the sign-off verdict are to come from
+``make signoff`` of this commit.

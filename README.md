@@ -232,7 +232,13 @@ starting utilization its scan netlist gave a core of 253.044 x 168.750 um
 (die 257.364 x 173.070 um, 1.5:1, long edges north and south). The floorplan
 holds that outline as fixed, and the sign-off configuration holds it as
 goals. Any later RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+failing test, written in its commit. One has been made since: the landing
+register, which registers the landing of L2 read returns so that the
+converters' busy inputs are flops, for the setup paths from the track
+queue to the L2 port's credits (runs, Landing register; review rows R18
+to R20). At global route the track queue's worst path went from -31.4 ps
+to +41.2 ps; the change adds 385 cells. It has not been through a routed
+run in this commit's figures.
 
 Figures come from five runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
@@ -510,14 +516,18 @@ ps on that run. Keeping the
   pass's tree and global-route figures exactly, and its detailed route came
   out close but not equal (49,096 markers after the initial route against
   49,369). Runs repeat closely, not exactly.
-- Three mutants survive the bench. Their arguments, from the RTL:
+- Three mutants survive the bench on the sign-off runs up to the resumed
+  run of 0417760; with the landing register, mutant 98 is no longer drawn
+  and the track FIFO's flag is mutant 101 (runs, Landing register). Their
+  arguments, from the RTL:
   - Mutant 19, the plane store's enable stuck at 1 in one half: the half
     then reads its read address in every cycle without a write. A read has
     no side effect, and the swizzle converter uses the read data only in
     the third cycle after its own read, in which both designs hold the data
     of that read; a write in the same cycle wins in both. It is equivalent
     at the ports.
-  - Mutant 102, the track FIFO's not-empty flag stuck at 1: the flag only
+  - Mutant 102 (101 with the landing register), the track FIFO's
+    not-empty flag stuck at 1: the flag only
     gates the landing of a return beat, and the L2 returns only the beats of
     requests that the block made, each of which pushed a track first
     (interface, L2 rules). It differs only for a return beat that no request
@@ -531,6 +541,12 @@ ps on that run. Keeping the
     not see that; a bound on T to X throughput under concurrent landings
     would, and the specification gives none, so the mutant stands as a
     listed survivor.
+- The landing register leaves the return pop decided from the track
+  queue's head in the south-east and driving the return buffer in the
+  north-west in the same cycle (review row R18; -258.1 ps on the sign-off
+  run of 78f1fc9). With the landing decision now apart from the
+  plane-store write, the track queue can join the north-west fence; that
+  has not been run.
 - The SRAM models are typical-only, so every SRAM timing figure and the
   Liberty views are estimates.
 - The bench does not check counter wrap, which needs 2^32 completions, or
