@@ -209,9 +209,12 @@ the west pin pitch and the pass pins were recomputed and hold.
        cycle: -258.1 ps into ``u_return.g_entry[0].u_entry_gate`` on the
        sign-off run of 78f1fc9.
      - high
-     - Open. The landing decision no longer shares gates with the plane-store
-       write, so the track queue and the beat and half counters can join the
-       north-west fence beside the return buffer; not yet run.
+     - Open. With the landing decision apart from the plane-store write,
+       the track queue and the beat and half counters were fenced beside the
+       return buffer (trial F); the read engine's push then crossed the die
+       instead, and the fence was not taken. At global route, with the
+       landing register alone, no endpoint from the sequencer fails; the
+       routed figure is still to come.
      - endpoint grouping at global route and in the final stage
        (runs/trials/gr_endpoints.tcl, final_endpoints.tcl): no failing
        endpoint from the track queue into the return buffer. At global

@@ -150,3 +150,54 @@ Not yet run
 The change has not been routed or signed off in this record; gate-level
 simulation, the routed figures and the sign-off verdict are to come from
 ``make signoff`` of this commit.
+
+Landing state fenced with the L2 port (trial F)
+-----------------------------------------------
+
+The review's open row R18 suggests fencing the track queue and the beat
+and half counters beside the return buffer, now that the landing decision
+no longer shares gates with the plane-store write. Trial F did that
+(``u_sequencer.u_track.``, ``u_sequencer.beat[`` and ``u_sequencer.half$``
+to the north-west in flow/regions.tcl, as in 48fcabb;
+runs/trials/landing_fence.diff) on this commit and
+ran ``make groute NUM_CORES=6`` from the same synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, on estimates)
+     - Landing register
+     - Landing register and fence (trial F)
+   * - north-west fence at floorplan
+     - not read
+     - 45.6% (22,849 cells)
+   * - tree stage after repair: SS setup, FF hold
+     - -50.2 ps (19), +1.9 ps
+     - -59.3 ps (23), +1.6 ps
+   * - global-route overflow
+     - 0
+     - 3
+   * - global route after repair: SS setup
+     - -106.7 ps (16), TNS -253 ps
+     - -82.5 ps (38), TNS -453 ps
+   * - failing endpoints at global route by start and end unit
+     - lanes 12, fit 4
+     - lanes 18, sequencer to L2 port 8, fit 5, others 7
+   * - slew and capacitance misses at SS on global-route estimates
+     - 2,923 and 103 (2,908 and 117 on the run of 0417760)
+     - 3,583 and 86
+   * - worst path from the track queue
+     - +41.2 ps
+     - -8.5 ps, to ``u_l2_port.u_read_queue.g_entry[0].data[10]``
+   * - worst path from the pair strobes, the plane write
+     - +176.9, +126.6 ps
+     - +6.0, +42.8 ps
+
+With the queue in the north-west, the read engine's push and the queue's
+space flag cross the die instead, and the landing registers, which stay
+with the sequencer, sit farther from the converters. Not taken: the
+landing register alone leaves no failing endpoint from the sequencer at
+global route. The failing endpoints were listed by
+runs/trials/gr_endpoints.tcl and the worst paths by
+runs/trials/gr_from_cells.tcl. The return pop's path (R18) is to be read
+on the routed block.

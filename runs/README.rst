@@ -661,3 +661,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not routed
      - 87,210 at synthesis (86,825 before)
      - Landing register
+   * - trial F: landing register and the track queue fenced with the L2 port
+     - 2986a33 with runs/trials/landing_fence.diff
+     - global route, 6 threads
+     - -82.5 at global route after repair (-509.3 before); track queue's worst -8.5
+     - -453 at global route after repair
+     - SS -13.8 (21), FF -18.5 (32) at global route after repair
+     - 3
+     - not routed
+     - 3,583 slew and 86 capacitance misses at global route
+     - Landing register
