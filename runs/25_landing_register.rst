@@ -144,12 +144,39 @@ into the return buffer's entry gate on the sign-off run of 78f1fc9), the
 plan's first wording of the plane-store halves (R19, fixed) and the cell
 count (R20).
 
-Not yet run
------------
+Routed block
+------------
 
-The change has not been routed or signed off in this record; gate-level
-simulation, the routed figures and the sign-off verdict are to come from
-``make signoff`` of this commit.
+``make signoff NUM_CORES=8`` continued from the global route above, in the
+same build folder, with the content of 2986a33 (its ECO stage is that of
+1e0a837, with the hold rounds). When this record was written it had
+reached the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own)
+     - Resumed run of 0417760
+     - Landing register
+   * - route stage markers after 20 iterations
+     - 40
+     - 10
+   * - routed block before the ECO stage, on extraction: SS setup
+     - -175.8 ps (1,110), TNS -48.0 ns
+     - -137.9 ps (592), TNS -14.5 ns
+   * - routed block before the ECO stage: FF hold
+     - -53.3 ps (102)
+     - -10.4 ps (296)
+   * - slew and capacitance misses before the ECO stage
+     - 4,667 and 186
+     - 5,085 and 245
+   * - ECO stage after repair, on estimates: SS setup
+     - -34.0 ps (5)
+     - -119.1 ps (8)
+
+The paths behind the ECO stage's figure after repair were not listed at
+that step. Gate-level simulation, the final stage and the sign-off verdict
+of this content are still to come.
 
 Landing state fenced with the L2 port (trial F)
 -----------------------------------------------

@@ -37,9 +37,10 @@ signal net again and the route stage's wires serve only its extraction.
 `make signoff` was then run again in the run's checkout and build folder
 with the route stage of 48fcabb, whose script differs from HEAD's only in
 a comment; make redid the route stage and all after it (4 h 18 min). It
-is not a run from an empty build folder, and HEAD's flow differs from it
-in the global-route stage, which since da4115c locks the clock cells
-before new cells join their fences (below). It gave **SIGNOFF FAIL
+is not a run from an empty build folder, and HEAD differs from it in the
+global-route stage, which since da4115c locks the clock cells before new
+cells join their fences (below), in the ECO stage's hold rounds (1e0a837)
+and in the RTL's landing register (2986a33). It gave **SIGNOFF FAIL
 depth_convert (not signed off): 24 passed; failed: slack, clocks; open:
 electrical** (runs/resumed_signoff.txt):
 
@@ -77,9 +78,9 @@ in every stage, and the tree stage splits every leaf of at least 8 flops
 whose box measures more than 60 um, the cause of the clock-pin slew
 misses (runs, Constraints on parasitics and a second ECO round).
 
-Since 0417760, three changes were tried against the cause of a miss and
+Since 0417760, five changes were tried against the cause of a miss and
 judged at global route (runs, Landing state with the L2 port; Nets between
-the zones; Repair with margins on placement estimates):
+the zones; Repair with margins on placement estimates; Landing register):
 
 - the sequencer's landing state fenced with the L2 port in the north-west
   (48fcabb): the chain from the track count still ran to the south-east and
@@ -95,8 +96,20 @@ the zones; Repair with margins on placement estimates):
   -86.4 ps against -60.2; not taken;
 - slew and capacitance repaired on placement estimates with 30% margins
   (trial M): 1,867 slew and 30 capacitance misses at global route against
-  2,908 and 117, but 2,507 more cells and -103.6 ps; not taken yet, the
-  next change to route.
+  2,908 and 117, but 2,507 more cells and -103.6 ps; not taken yet. Its
+  route stage was started again and stopped unfinished to free the
+  machine for the landing register's runs;
+- the landing register (2986a33, an RTL change after freeze; runs,
+  Landing register): the track queue's worst path at global route went
+  from -31.4 ps to +41.2 ps, and no endpoint from the sequencer fails
+  there; the worst are lane and fit paths (-106.7 ps on 16 endpoints),
+  which move by tens of picoseconds between placements. Taken. Routed,
+  its block before the ECO stage reads -137.9 ps on 592 endpoints
+  (-175.8 ps on 1,110 on the resumed run), and -119.1 ps on 8 after the
+  ECO stage's repair on estimates (-34.0 ps on 5); its final stage and
+  sign-off verdict are still to come. Fencing the track queue with the L2 port on top of it (trial F)
+  moved the crossing to the read engine's push (-82.5 ps on 38 endpoints,
+  8 of them sequencer to L2 port) and was not taken.
 
 Since the resumed run, the ECO stage ends with hold rounds from
 `scan_en` on the routed block (runs, Hold from scan_en after the route):
@@ -206,11 +219,15 @@ route stage (best routed figure where it differs):
   estimates after its repair, -297.4 ps after the new route, -230.7 ps
   after its Vt swaps) and by an RTL chain across the die (track queue
   head, the landing's staging write, the swizzle converter's go, its beat
-  reserve, the credits, all in one cycle);
+  reserve, the credits, all in one cycle), which the landing register of
+  2986a33 cuts (+41.2 ps from the track queue at global route; -137.9 ps
+  on 592 endpoints on its routed block before the ECO stage, against
+  -175.8 ps on 1,110);
 - hold in shift: -21.8, -12.0 and -13.4 ps at SS, TT and FF, from
   `scan_en` to the scan-enable pins of `u_axi_reset.reset_out_n` and the
   pass registers; the ECO stage repairs them before its new route, which
-  moves them again;
+  moves them again. The hold rounds of 1e0a837 met them on that run's
+  database (trial H, sign-off slack check), not yet in a sign-off run;
 - slew and capacitance: 2,181 and 36 pins at SS (4,667 and 186 on the
   routed block before the ECO stage); clk skew 180.4 ps at SS and a
   clock-tree slew of 272.8 ps at the input of staging bank 0's read clock
@@ -237,8 +254,8 @@ register, which registers the landing of L2 read returns so that the
 converters' busy inputs are flops, for the setup paths from the track
 queue to the L2 port's credits (runs, Landing register; review rows R18
 to R20). At global route the track queue's worst path went from -31.4 ps
-to +41.2 ps; the change adds 385 cells. It has not been through a routed
-run in this commit's figures.
+to +41.2 ps; the change adds 385 cells. It has not been through a
+sign-off run.
 
 Figures come from five runs. The first full pass ran the stage scripts of
 7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
@@ -249,8 +266,9 @@ whose flow is HEAD's but for 0417760, ran from the ECO stage on in a copy of tha
 build folder (runs, Vt swap after routing). The sign-off run of 0417760
 from a clean checkout died in its route stage and was resumed from there
 in its own checkout and build folder with the route stage of 48fcabb
-(runs, Constraints on parasitics and a second ECO round); its flow is
-HEAD's but for the clock-cell lock of da4115c. Their columns hold the
+(runs, Constraints on parasitics and a second ECO round); HEAD differs
+from it by the clock-cell lock of da4115c, the hold rounds of 1e0a837 and
+the landing register of 2986a33. Their columns hold the
 sign-off command's figures, or the named own script's. The
 figures of the sign-off run of 537c2bd are in its record (runs, Sign-off
 run with the clock wires kept).
