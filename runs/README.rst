@@ -671,3 +671,13 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - not routed
      - 3,583 slew and 86 capacitance misses at global route
      - Landing register
+   * - trial E: slew repair on the routed block's extraction, changed nets routed again
+     - runs/trials/slew_round.tcl, on trial H's database
+     - detailed route (64 iterations), extraction, timing; 6 threads
+     - -1,111.9 on extraction (-177.4 on estimates after repair)
+     - -60,910 on extraction
+     - SS +10.9, FF +0.1
+     - not run
+     - 6 markers (shorts against the staging SRAMs)
+     - 403 buffers added, 147 resized; 1,107 slew and 76 capacitance misses (2,260 and 37 before)
+     - Slew repair on the routed block

@@ -457,7 +457,10 @@ ps on that run. Keeping the
 - A setup repair on the routed block that keeps the other wires (trial S)
   stopped in repair_timing with RSZ-0074 when the saved guides were
   loaded, and with a segmentation fault when they were not (runs, Hold
-  from scan_en after the route).
+  from scan_en after the route). A slew repair there (trial E) halved the
+  slew misses (2,260 to 1,107) and routed to six markers, but the new
+  wires of a few changed nets, one repair buffer driving 127 fF, took SS
+  setup to -1,111.9 ps (runs, Slew repair on the routed block).
 - The route stage ends with markers that its own iterations do not clear
   (8 on the run of 6473c0f: two nets, each joining cells at y 82 um in
   channel C0 to cells in channel C1, 4 um below the macro row's top edge,
