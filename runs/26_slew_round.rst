@@ -37,7 +37,7 @@ third). Made again with those two nets rewired as well, it ran from
 22,171 markers after its first iteration to 789, 371, 113, 72, 72 and 35,
 and stood at 16 from its ninth iteration on.
 After 64 iterations (1 h 16 min) six markers were left, all shorts
-against the staging SRAMs: two nets on M2 across S0's west edge, and one
+against the staging SRAMs: two nets on M2 over S0, and one
 net (``net8103``) run along M4 for 33 um over S1 and S2, as the route
 stage's own leftover markers do (Known weaknesses in the README).
 
