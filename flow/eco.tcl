@@ -28,7 +28,7 @@ if {![info exists ::env(ECO_STEP)]} {
   # only times the result. The router, keeping the other wires, can find no
   # access point on a pin of a net that the round did not touch (DRT-1231);
   # the round is then made again with that net's wires removed as well,
-  # which the machine's notes on ECO routes give as the cure.
+  # the cure that the sign-off tool's closing notes give for ECO routes.
   proc eco_route_step {step round log} {
     set status [catch {exec env ECO_STEP=$step ECO_ROUND=$round openroad -no_init -exit -threads $::threads \
         [info script] |& tee $log >@ stdout} message]

@@ -38,8 +38,8 @@ its 10 ns period and func holds it at 0, so the delay costs no timed setup.
 When the router, keeping the other wires, finds no access point on a pin
 (DRT-1231), the round is made again with the wires of that pin's net
 removed too, and that net is connected again so that the global router
-routes it anew. This is the cure that the machine's notes on ECO routes
-give for DRT-1231 on nets that an ECO did not touch.
+routes it anew. This is the cure that ``signoff help closing`` gives for
+DRT-1231 on nets that an ECO did not touch.
 
 Trial
 -----
