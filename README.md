@@ -23,7 +23,9 @@ first floorplan's routed layout is in runs/routed.png.
 
 **Release 1.0** is commit b23f704. The block is **not signed off**:
 setup at SS, hold in shift, slew and capacitance, and the placed-cell
-budget stand open.
+budget stand open. HEAD adds the landing register (2986a33) and the ECO
+stage's hold rounds (1e0a837) to the flow of the last sign-off run below;
+both were judged on trials, and no sign-off run of HEAD has been made.
 
 The last sign-off run is the sign-off run of 0417760 resumed from its
 route stage. `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of 0417760
