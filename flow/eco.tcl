@@ -114,6 +114,18 @@ proc electrical_summary {stage} {
   close $report
 }
 
+# Legalizes the cells that are not in the list, which stay where they are.
+proc place_around {block locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  puts "Joined [join_fences $block] new cells to their fences"
+  detailed_placement -max_displacement {2000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # EXTRACTION OF THE ROUTED DATABASE
 if {$step eq "before"} {
   read_db $flow_dir/route/$design.odb
@@ -188,15 +200,10 @@ if {$step eq "repair"} {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "Joined [join_fences $block] new cells to their fences"
-  detailed_placement -max_displacement {2000 400}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  place_around $block $locked
 
   # Changed cells and nets
   set cells_after [placed_cells]
@@ -541,15 +548,10 @@ if {$step eq "hold"} {
     set locked {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $new} {
-        $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
-    puts "Joined [join_fences $block] new cells to their fences"
-    detailed_placement -max_displacement {2000 400}
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    place_around $block $locked
     foreach name [dict keys $changed] {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
