@@ -226,25 +226,32 @@ edge at which it is sampled high (edge B + 1).
        queue, the counters and the block's copy of the surface table. The L2
        slice shares ``rst_n`` and drops its own outstanding responses. A
        pending surface-table load is abandoned, and its AXI write still gets
-       OKAY.
+       OKAY. CONTROL still reads the value that software wrote, but
+       ``barrier_desc_ready`` stays low until a table load requested after
+       the reset has completed.
    * - ``axi_resetn``
      - ``axi_clk``
      - low on 2 consecutive ``axi_clk`` edges
-     - returns every AXI register to zero, which clears
-       ``CONTROL.intake_enable``, so ``barrier_desc_ready`` stays low until
-       software sets it again. Descriptors already accepted finish with the
-       block's copy of the surface table, which this reset does not touch.
+     - returns CONTROL and the eight base registers to zero, so
+       ``barrier_desc_ready`` stays low until software sets
+       ``CONTROL.intake_enable`` again. Descriptors already accepted finish
+       with the block's copy of the surface table, which this reset does not
+       touch.
 
-After a core reset, software writes the surface table again before it sets
-``CONTROL.intake_enable``. After an AXI reset it sets
-``CONTROL.intake_enable`` again. ``rst_n`` is shared with the L2 slice and
-the barrier issuer.
+After a core reset alone, software writes the surface table again, and
+intake reopens once that load has completed. After an AXI reset, alone or
+with a core reset as at power-on, it writes the whole surface table again
+and then sets ``CONTROL.intake_enable``. ``rst_n`` is shared with the L2
+slice and the barrier issuer.
 
 Issuer rules
 ------------
 
 * Keep ``barrier_desc_valid`` and the descriptor stable until the block takes
   it.
+* Take completions without waiting for a descriptor to be accepted. Intake
+  stays closed while the queue is full or a table load waits for the queue
+  to drain, and either can need completions to be taken first.
 * After a re-fit (destination P), present the next descriptor for that tile
   only after taking the re-fit's completion, and name the layout that the
   completion reports. A failed fit leaves the tile in its source layout.

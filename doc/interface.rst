@@ -42,18 +42,25 @@ which it is sampled high edge B.
   edges. The plan derives both lengths.
 * A core reset alone drops every descriptor in flight without a completion,
   clears the queue, the counters and the clk-domain copy of the surface table,
-  and abandons a surface-table load that was waiting. The AXI base write that
-  asked for that load then gets its OKAY response with nothing loaded, so
-  software writes the table again after a core reset. The L2 slice drops its
-  own outstanding responses on the same reset. A base write whose handshake
-  falls on an edge from edge A to edge B of a core reset also gets its OKAY
-  response with nothing loaded. One taken from edge B + 1 on loads the table.
-* An AXI reset alone returns every AXI register to zero, which clears
-  ``CONTROL.intake_enable``, so ``barrier_desc_ready`` stays low until software
-  sets it again. Descriptors already accepted finish normally, with the
-  addresses of the clk-domain copy of the surface table, which the AXI reset
-  does not touch. A base write waiting for its table load loses its load and
-  gets no response, and the AXI reset also ends that transaction.
+  and abandons a surface-table load that was waiting. A tile whose descriptor
+  is dropped may be left partly written, so its contents are undefined until
+  it is written again. The L2 slice drops its own outstanding responses on the
+  same reset.
+* A core reset alone leaves CONTROL as software wrote it. After a core
+  reset, alone or with an AXI reset (as at power-on), ``barrier_desc_ready``
+  stays low until a surface-table load requested after the reset has
+  completed and ``CONTROL.intake_enable`` is 1. A descriptor offered
+  meanwhile waits at the port and is then converted with the table that
+  software wrote.
+* The base write of an abandoned load gets its OKAY response with nothing
+  loaded, and so does a base write whose handshake falls on an edge from edge
+  A to edge B of a core reset. One taken from edge B + 1 on loads the table.
+* An AXI reset alone returns CONTROL and the eight base registers to zero, so
+  ``barrier_desc_ready`` stays low until software sets ``intake_enable``
+  again. The clk-domain copy of the surface table is kept as it is, loaded or
+  not, and descriptors already accepted finish normally with its addresses. A
+  base write waiting for its table load loses its load and gets no response,
+  and the AXI reset also ends that transaction.
 
 The bench runs ``reset_load_core``, ``reset_load_axi`` and ``reset_load_both``
 place edge A of each reset alone, and of both together, on every ``clk`` edge
@@ -73,7 +80,8 @@ never waits for ``ready`` before raising ``valid``. The block keeps these rules
 on its outputs and assumes them on its inputs.
 
 * The block sustains one transfer per cycle on every port with ``ready`` held
-  high.
+  high. The port logic adds no idle cycle, and the rates of work are those in
+  the plan (Throughput).
 * Every ``valid``, data and strobe output of the block comes from a register.
   Every ``ready`` output of the block comes from a register.
 
@@ -161,8 +169,10 @@ Barrier descriptors and completions
      - out
      - 1
      - The block takes the descriptor. Low while ``CONTROL.intake_enable`` is
-       0, while a surface-table load is pending, while the queue is full, and
-       in reset.
+       0, while no surface-table load has completed since the last core reset,
+       while a load is pending, while the queue is full, and in reset. It is
+       high again by the third ``clk`` edge after the completion handshake or
+       write response that ends the condition.
    * - ``barrier_desc_data``
      - in
      - 64
@@ -231,7 +241,9 @@ Completion format:
        nothing was written; 3 rejected, because a layout code was 3.
 
 Completions leave in the order in which descriptors were accepted. The queue
-holds 64 descriptors.
+holds 64 descriptors. An entry is freed when its completion forms. Up to
+three formed completions wait outside the queue, so up to 67 descriptors are
+taken while completions are not.
 
 Same tile
 ~~~~~~~~~
@@ -241,27 +253,33 @@ equal.
 
 * A descriptor whose tile has an older descriptor still in flight is held.
   Its reads are issued only after the youngest such older descriptor has formed
-  its completion, which is after that descriptor's last write beat has
-  transferred. Results are as if the descriptors ran one at a time.
+  its completion. Forming falls after that descriptor's last L2 beat (after
+  its acceptance, if it has no traffic) and before ``barrier_done_valid``
+  offers its completion. A descriptor accepted in between may be held or not.
+  Results are as if the descriptors ran one at a time.
 * A held descriptor takes its source layout from the completion of the
   youngest older descriptor for its tile (the reported layout), not from its
   own source field. If that layout equals its destination, it completes with
-  status 1 and no L2 traffic. A rejected completion (status 3) passes no
-  layout on.
+  status 1 and no L2 traffic. A rejected completion (status 3) passes on only
+  a layout that it took while it was held.
 * After a re-fit (destination P) of a tile, whose outcome the issuer cannot
   know in advance, the issuer presents the next descriptor for that tile only
   after it has taken the re-fit's completion, and names in it the layout that
   the completion reports. Where an issuer breaks this rule and the block
   accepts the descriptor while the re-fit is still in flight, the two rules
   above apply. A descriptor that waits at the port until after the re-fit's
-  completion has formed is converted from its stated source.
+  completion has formed is converted from its stated source, unless it is held
+  behind a rejected descriptor that took the re-fit's layout.
 * A rejected descriptor (a source or destination code of 3, both included)
-  reports its own source field as the layout. Descriptors held behind it take
-  the layout of the youngest older non-rejected completion for the tile, or
-  their own source field where there is none.
+  reports its own source field as the layout. If it took a layout while it
+  was held, it passes that layout on, also to descriptors accepted after the
+  one ahead of it formed. Otherwise descriptors held behind it use their own
+  source field.
 * Descriptors for different tiles may overlap in any order inside the block.
   Their L2 requests for one tile never interleave with a write of the same tile
-  in flight.
+  in flight. Descriptors in flight together for different tiles must not touch
+  overlapping memory, because the block orders only descriptors with equal
+  surface and tile fields.
 
 Pass-through stage
 ------------------
@@ -350,10 +368,16 @@ writable on all 32 bits.
 Timing seen at the registers:
 
 * ``barrier_desc_ready`` follows a write of ``CONTROL.intake_enable``, or an
-  AXI reset, within 6 ``clk`` cycles of the write's handshake or of edge A.
+  AXI reset, by the sixth ``clk`` edge after the write's handshake or after
+  edge A.
 * A completion is counted in TILES_DONE (and FITS_FAILED) within 7 ``clk``
   cycles of its handshake on ``barrier_done``, measured to the address
   handshake of the read.
+* STATUS shows a change within 7 ``clk`` cycles of the handshake that goes
+  with it, measured to the address handshake of the read, as for the
+  counters. That handshake is the descriptor's when busy rises, the last
+  completion's when busy falls, and the base write's when load_pending
+  rises. The load_pending bit is clear when the write response is offered.
 
 Surface-table writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -362,8 +386,9 @@ The descriptors use a clk-domain copy of the eight base registers. A write to
 any DEPTH_BASE or STENCIL_BASE register updates the register and then loads
 the copy as follows, before its write response:
 
-1. ``barrier_desc_ready`` falls, and descriptors already accepted run to
-   their completions with the old copy.
+1. ``barrier_desc_ready`` falls by the sixth ``clk`` edge after the write's
+   handshake, and descriptors already accepted run to their completions with
+   the old copy.
 2. When no descriptor is in flight, the whole copy is loaded from the eight
    registers at once.
 3. Intake reopens (if ``intake_enable`` is 1), and ``s_axi_bvalid`` rises.
@@ -371,10 +396,8 @@ the copy as follows, before its write response:
 A descriptor accepted before the write's address and data handshake uses the
 old bases, and one accepted after the write response uses the new ones. One
 accepted in between uses either, and all eight of its bases come from one
-table. A core reset clears the copy to zero. An AXI reset loads nothing, so
-the copy keeps its bases (an AXI reset during a pending load leaves either the
-old or the new table, never a mix), and software writes the table again
-before it sets ``intake_enable``.
+table. An AXI reset during a pending load leaves either the old or the new
+table in the copy, never a mix.
 
 Addresses
 ~~~~~~~~~

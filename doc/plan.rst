@@ -168,10 +168,10 @@ L2 returning a read beat every cycle and every ready high:
 
 Reads for later descriptors are issued while earlier ones write, so read
 latency is hidden once the stream runs. The sequencer tracks 16 outstanding
-read requests, which covers an L2 read latency of about 50 cycles for an
-expand stream (two requests a tile) and more for a texture stream (one
-request a tile). Beyond that the expand rate falls below one tile in 8
-cycles.
+read requests. They cover an L2 read latency of up to 50 cycles, from a read
+request's handshake to its first beat, for an expand stream (two requests a
+tile), and more for a texture stream (one request a tile). A longer latency
+can bring the expand rate below one tile in 8 cycles.
 
 Pipeline
 --------
@@ -187,8 +187,9 @@ engines walk the queue in order:
   its converter, and queues its write request and beats.
 * Completion forms, in order, when the last write beat of an entry has
   transferred, or when the entry needs no write. Forming frees the entry,
-  passes the reported layout to younger entries for the same tile, and releases
-  the one that was held.
+  passes the reported layout (for a rejected entry, the layout that it took
+  while held, if any) to younger entries for the same tile, and releases the
+  one that was held.
 
 Re-fit iteration
 ~~~~~~~~~~~~~~~~

@@ -119,6 +119,18 @@ module tile_sequencer #(
     end
   end
 
+  // A core reset clears the copy, so intake stays closed until a load made
+  // after the reset has replaced it, even with intake_enable still set.
+  logic table_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_valid <= 1'b0;
+    end else if (table_load) begin
+      table_valid <= 1'b1;
+    end
+  end
+
   // SURFACE TABLE COPY
   logic [255:0] table_copy;
   logic         table_clk;
@@ -150,7 +162,7 @@ module tile_sequencer #(
   assign descriptor_fields = {barrier_desc_data[43:32], barrier_desc_data[5:4], barrier_desc_data[31:8],
                              barrier_desc_data[3:0]};
   assign intake_accepted = barrier_desc_valid & barrier_desc_ready;
-  assign intake_allow = intake_enable_q & ~load_pending
+  assign intake_allow = intake_enable_q & table_valid & ~load_pending
                         & (intake_accepted ? (in_flight <= 7'd62) : (in_flight <= 7'd63));
 
   input_skid #(.WIDTH(42)) u_intake (
