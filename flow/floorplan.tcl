@@ -109,6 +109,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# MOUTH KEEP-OUTS
+# The top of each channel holds its macros' address, enable and clock pins,
+# and every one of the mouth's nets turns there. With the landing register,
+# the ECO route's last markers all lay in that corner of C1, where the
+# placer had packed the wrapper cells against the pins. A placement
+# blockage over the top of each channel and the row top above it keeps
+# that corner for wires. The tap step cuts rows only around macros, so the
+# rows under each blockage are cut here, ahead of it, and get their
+# endcaps at the new ends.
+set north_bottom [expr {$macro_top + 1.0}]
+set mouth_depth 4.0
+set mouth_rise 2.0
+foreach span [list $c0 $c1] {
+  lassign $span left right
+  lassign [lmap value [list $left [expr {$core_y + $staging_height - $mouth_depth}] \
+      $right [expr {$north_bottom + $mouth_rise}]] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  puts "Mouth keep-out at [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]"
+
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1} continue
+    if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+    set row_site [$row getSite]
+    set step [$row_site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $origin_x) / $step}]
+    set east_start [expr {($x1 - $origin_x + $step - 1) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_start < $sites} {
+      odb::dbRow_create $block ${name}_east $row_site [expr {$origin_x + $east_start * $step}] $origin_y \
+          $orient HORIZONTAL [expr {$sites - $east_start}] $step
+    }
+  }
+}
+
 # TAPS AND HALOS
 # Rows stop 1 um short of every macro, which leaves room for the via stacks
 # that reach the M4 macro pins. A tap distance of 25 puts taps 50 um apart
@@ -147,7 +189,6 @@ foreach name {channel0 channel1} span [list $c0 $c1] {
 # routing did not converge (plan, Regions). The north-east fence therefore
 # runs to the east core edge above the pass registers, and the north-west
 # fence is 10 um wider, which puts both near 43% at floorplan.
-set north_bottom [expr {$macro_top + 1.0}]
 set east_edge [expr {$core_right - 35.0}]
 set northwest_right [expr {$core_x + 100.0}]
 set northeast_left [expr {$core_x + 104.0}]

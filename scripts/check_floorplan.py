@@ -191,6 +191,30 @@ def check_fences(block, boxes):
                   f"fence {name} is not inside its channel")
 
 
+# MOUTH KEEP-OUTS
+MOUTH_DEPTH = 4.0
+
+
+def check_mouths(block, boxes):
+    blockages = [box_microns(block, blockage.getBBox()) for blockage in block.getBlockages()]
+    for name, left, right in (("C0", boxes[0][2], boxes[1][0]), ("C1", boxes[2][2], boxes[3][0])):
+        top = boxes[0][3]
+        keep_out = [b for b in blockages if b[0] <= left + TOLERANCE and b[2] >= right - TOLERANCE
+                    and b[1] <= top - MOUTH_DEPTH + TOLERANCE and b[3] > top]
+        if not check(keep_out, f"mouth of channel {name} has no placement keep-out"):
+            continue
+        box = keep_out[0]
+        inside = []
+        for inst in block.getInsts():
+            if not inst.isPlaced() or inst.isFixed() or inst.getMaster().isBlock():
+                continue
+            cell = box_microns(block, inst.getBBox())
+            if (min(box[2], cell[2]) - max(box[0], cell[0]) > TOLERANCE
+                    and min(box[3], cell[3]) - max(box[1], cell[1]) > TOLERANCE):
+                inside.append(inst.getName())
+        check(not inside, f"{len(inside)} cells are placed in the keep-out of channel {name}, {inside[:1]}")
+
+
 # PINS
 def pin_shape(block, bterm):
     for bpin in bterm.getBPins():
@@ -393,6 +417,8 @@ def main():
     core = check_outline(floorplan)
     boxes = check_macros(placed, core)
     check_fences(placed, boxes)
+    if boxes:
+        check_mouths(placed, boxes)
     check_pass_band(placed, core, instances_file)
     check_pins(placed, core)
     check_chains(placed)
