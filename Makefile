@@ -358,4 +358,5 @@ reset-sweep:
 	    --run "+test=reset_load_core +seed=21" \
 	    --run "+test=reset_load_axi +seed=22" \
 	    --run "+test=reset_load_both +seed=23" \
-	    --run "+test=reset_random +seed=24 +verilator+rand+reset+2 +verilator+seed+24"
+	    --run "+test=reset_random +seed=24 +verilator+rand+reset+2 +verilator+seed+24" \
+	    --run "+test=reset_intake +seed=25 +verilator+rand+reset+2 +verilator+seed+25"

@@ -6,7 +6,8 @@ by working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the plan and the specification, and the test or run
 that covers it. Rows R11 to R13 come from a second reading of the plan, and
 rows R18 to R20 from the review of the landing register, the one change to
-the architecture after RTL freeze. A
+the architecture after RTL freeze. Rows R21 to R24 come from the review of
+the rule for intake after a core reset. A
 "covered by" entry names a testbench run (``+test=NAME``) or a flow run
 record under runs/.
 
@@ -240,6 +241,83 @@ the west pin pitch and the pass pins were recomputed and hold.
        its total by a smaller share for slew and setup repair.
      - ``make check-targets`` (placed cells); still over on the last
        sign-off run
+
+Review of the core-reset rule
+-----------------------------
+
+The rule that intake stays closed after a core reset until the table is
+loaded again was reviewed by working reset cases through the RTL and the
+interface and integration notes: each reset alone and both together at
+their minimum lengths, base writes on every edge around a core reset, an
+AXI reset during a pending load, the load toggles across the crossing at
+both phases, and the deadlock cases of a full queue and a pending load.
+The reset lengths of the plan hold. Its count of 3 edges for ``rst_n`` is
+one more than the AXI-side toggles need, so the required 4 keeps a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - All eight bases written and CONTROL = 1, then ``rst_n`` alone low on
+       4 edges. The core reset clears the copy, but CONTROL.intake_enable
+       stays set, so intake reopens at once. A descriptor for surface 0,
+       tile 0x100001, P to X offered from edge B + 2 is taken at edge B + 3
+       and reads and writes at the zero bases (sector 0x0_0080_0008), so
+       every descriptor sent before software reacts overwrites the bottom
+       of memory.
+     - high
+     - A clk-domain flag that the core reset clears and a table load sets
+       gates intake. ``barrier_desc_ready`` stays low after a core reset
+       until a load requested after it has taken place, and CONTROL keeps
+       its value.
+     - ``reset_intake`` (in the ``reset_core`` run and in ``make
+       reset-sweep``), the testbench's port check in every run, and the
+       core-reset probes of ``reset_core``, ``reset_both`` and
+       ``reset_load_core``
+   * - R22
+     - ``axi_resetn`` released 100 cycles before ``rst_n`` at power-on, and
+       the table written in between. Each base write gets OKAY and loads
+       nothing, because the core side is still in reset, so intake stays
+       closed after both resets with CONTROL reading 1, and no register
+       shows why.
+     - high
+     - The interface note states that a base write taken before edge B + 1
+       of a core reset loads nothing, and the integration notes tell
+       software to write the table only after both resets have ended. No
+       status bit is added, so a driver that breaks the rule sees only a
+       port that stays closed.
+     - ``reset_load_core`` and ``reset_load_both`` (base writes on every
+       edge around the reset); the long gap between the two releases is
+       not run
+   * - R23
+     - After an AXI reset alone, a CONTROL = 1 write reopens intake on the
+       kept copy, whose bases the registers no longer show.
+     - low
+     - None in the RTL, because the copy is kept so that descriptors in
+       flight finish at their addresses. The integration notes tell
+       software to write the whole table before it sets intake_enable
+       again, since a single base write would load zeros into the other
+       seven bases.
+     - ``reset_axi`` (tiles in flight land at their old addresses)
+   * - R24
+     - Two statements of the interface note were wrong: a CONTROL write
+       after a core reset does not raise ``barrier_desc_ready`` until the
+       table is loaded, and a base write waiting for its load at an AXI
+       reset can still load the table. After a core reset the first base
+       write's load also reopens intake with the other seven registers as
+       they stand.
+     - low
+     - The note now qualifies the CONTROL timing by the other conditions of
+       the port table and says the load may still take place. The
+       integration notes tell software that changes more than one base to
+       clear intake_enable first.
+     - ``reset_axi``, ``reset_load_axi``
 
 Two further results need no fix and are stated in the plan:
 

@@ -228,7 +228,7 @@ edge at which it is sampled high (edge B + 1).
        pending surface-table load is abandoned, and its AXI write still gets
        OKAY. CONTROL still reads the value that software wrote, but
        ``barrier_desc_ready`` stays low until a table load requested after
-       the reset has completed.
+       the reset has taken place.
    * - ``axi_resetn``
      - ``axi_clk``
      - low on 2 consecutive ``axi_clk`` edges
@@ -239,7 +239,11 @@ edge at which it is sampled high (edge B + 1).
        touch.
 
 After a core reset alone, software writes the surface table again, and
-intake reopens once that load has completed. After an AXI reset, alone or
+intake reopens with the first base write's load, which copies all eight
+registers as they stand. Software that changes more than one base clears
+``CONTROL.intake_enable`` first and sets it after the last base write. A base write taken before the
+core reset has ended gets its OKAY response and loads nothing, so at
+power-on software writes the table only after both resets have ended. After an AXI reset, alone or
 with a core reset as at power-on, it writes the whole surface table again
 and then sets ``CONTROL.intake_enable``. ``rst_n`` is shared with the L2
 slice and the barrier issuer.

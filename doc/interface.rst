@@ -48,8 +48,9 @@ which it is sampled high edge B.
   same reset.
 * A core reset alone leaves CONTROL as software wrote it. After a core
   reset, alone or with an AXI reset (as at power-on), ``barrier_desc_ready``
-  stays low until a surface-table load requested after the reset has
-  completed and ``CONTROL.intake_enable`` is 1. A descriptor offered
+  stays low until a surface-table load requested after the reset has taken
+  place and ``CONTROL.intake_enable`` is 1. It can rise a few cycles ahead of
+  that base write's response, as after any table load. A descriptor offered
   meanwhile waits at the port and is then converted with the table that
   software wrote.
 * The base write of an abandoned load gets its OKAY response with nothing
@@ -59,16 +60,19 @@ which it is sampled high edge B.
   ``barrier_desc_ready`` stays low until software sets ``intake_enable``
   again. The clk-domain copy of the surface table is kept as it is, loaded or
   not, and descriptors already accepted finish normally with its addresses. A
-  base write waiting for its table load loses its load and gets no response,
-  and the AXI reset also ends that transaction.
+  base write waiting for its table load gets no response, and the AXI reset
+  also ends that transaction. Its load may still take place (Surface-table
+  writes).
 
-The bench runs ``reset_load_core``, ``reset_load_axi`` and ``reset_load_both``
-place edge A of each reset alone, and of both together, on every ``clk`` edge
+The bench runs ``reset_load_core``, ``reset_load_axi`` and ``reset_load_both``,
+which place edge A of each reset alone, and of both together, on every ``clk`` edge
 (every ``axi_clk`` edge for the AXI reset alone) from eight edges before a base
 write's handshake to three after its response. The load is either idle or held
 behind a descriptor, after an even and after an odd number of earlier loads.
 The run ``reset_random`` applies both resets at their minimum lengths, starting
-up to three cycles apart, in random traffic from a random initial state.
+up to three cycles apart, in random traffic from a random initial state. The
+run ``reset_intake`` offers a descriptor from the first cycle after a core
+reset and holds it at the port until the table is written again.
 
 Handshakes
 ----------
@@ -169,7 +173,7 @@ Barrier descriptors and completions
      - out
      - 1
      - The block takes the descriptor. Low while ``CONTROL.intake_enable`` is
-       0, while no surface-table load has completed since the last core reset,
+       0, while no surface-table load has taken place since the last core reset,
        while a load is pending, while the queue is full, and in reset. It is
        high again by the third ``clk`` edge after the completion handshake or
        write response that ends the condition.
@@ -369,7 +373,8 @@ Timing seen at the registers:
 
 * ``barrier_desc_ready`` follows a write of ``CONTROL.intake_enable``, or an
   AXI reset, by the sixth ``clk`` edge after the write's handshake or after
-  edge A.
+  edge A, where no other condition in its row of the port table holds it
+  low.
 * A completion is counted in TILES_DONE (and FITS_FAILED) within 7 ``clk``
   cycles of its handshake on ``barrier_done``, measured to the address
   handshake of the read.
@@ -391,7 +396,8 @@ the copy as follows, before its write response:
    the old copy.
 2. When no descriptor is in flight, the whole copy is loaded from the eight
    registers at once.
-3. Intake reopens (if ``intake_enable`` is 1), and ``s_axi_bvalid`` rises.
+3. Intake reopens (if ``intake_enable`` is 1) once the copy is loaded, and
+   ``s_axi_bvalid`` rises a few cycles later.
 
 A descriptor accepted before the write's address and data handshake uses the
 old bases, and one accepted after the write response uses the new ones. One

@@ -8,10 +8,12 @@ module depth_convert_tb;
   localparam real TEXTURE_CYCLES = 10.0; // cycles a tile, X to T stream
   localparam int INTAKE_DELAY = 6;   // clk cycles for CONTROL to reach barrier_desc_ready
   localparam int COUNTER_DELAY = 7;  // clk cycles from a completion to its count, one spare
+  localparam int REOPEN_DELAY = 3;   // clk edges from the response that ends a hold to barrier_desc_ready
   localparam int AXI_PATIENCE = 20000;
   localparam int STALL_CYCLES = 400; // a port held low in a stall round
   localparam int FORM_WINDOW = 8;    // cycles swept before a completion in the form sweep
   localparam int FAILURE_LIMIT = 20;
+  localparam int WINDOW_SECTORS = 65536; // sectors that the L2 model holds
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -203,6 +205,9 @@ module depth_convert_tb;
   int          copy_count;
   bit          copy_settled;
   int          copy_epoch;
+  bit          table_lost;       // core reset seen, no base write taken since
+  bit          lost_reported;
+  longint      reload_cycle;     // handshake of the base write that ended the last loss
 
   // AXI register shadow
   logic [31:0] shadow_table [8];
@@ -231,6 +236,7 @@ module depth_convert_tb;
   logic [31:0] table_a [8];
   logic [31:0] table_b [8];
   logic [31:0] zero_table [8];
+  logic [255:0] far_image [int];   // sectors of the window that are not zero
 
   // case files
   string       case_name;
@@ -245,6 +251,8 @@ module depth_convert_tb;
   longint      case_base;
 
   // L2 SLICE AND MONITORS
+  logic [35:0] window_base;          // sector that the model holds at its sector 0
+  logic [39:0] l2_window_request;
   int   l2_failures;
   int   reads_outstanding;
   int   writes_outstanding;
@@ -262,7 +270,7 @@ module depth_convert_tb;
     .latency_max           (latency_max),
     .req_valid             (l2_req_valid),
     .req_ready             (l2_req_ready),
-    .req_data              (l2_req_data),
+    .req_data              (l2_window_request),
     .rd_valid              (l2_rd_valid),
     .rd_ready              (l2_rd_ready),
     .rd_data               (l2_rd_data),
@@ -274,6 +282,8 @@ module depth_convert_tb;
     .reads_outstanding     (reads_outstanding),
     .writes_outstanding    (writes_outstanding)
   );
+
+  assign l2_window_request = {l2_req_data[39:36], l2_req_data[35:0] - window_base};
 
   handshake_monitor #(.WIDTH(40), .PORT("l2_req")) request_monitor (
     .clk (clk), .armed (core_armed), .quiet (core_quiet),
@@ -674,6 +684,8 @@ module depth_convert_tb;
     write_left.delete();
     layout_of.delete();
     settle_copy(zero_table);
+    table_lost = 1'b1;
+    lost_reported = 1'b0;
     if (axi_write_open && axi_table_write) begin
       axi_table_abandoned = 1'b1;
     end
@@ -779,6 +791,10 @@ module depth_convert_tb;
     if (core_armed && !intake_shadow && cycle > intake_cycle + INTAKE_DELAY && barrier_desc_ready) begin
       fail("barrier_desc_ready high while CONTROL.intake_enable is 0");
     end
+    if (core_armed && table_lost && barrier_desc_ready && !lost_reported) begin
+      fail("barrier_desc_ready high after a core reset with no base write taken since");
+      lost_reported = 1'b1;
+    end
 
     if (l2_wr_valid && l2_wr_ready) begin
       take_write_beat();
@@ -800,6 +816,14 @@ module depth_convert_tb;
     if (!low && core_low_1 && axi_write_open && axi_table_write && axi_write_cycle == cycle) begin
       axi_table_abandoned = 1'b1;
       settle_copy(zero_table);
+    end
+    // A base write taken from edge B + 1 on loads all eight registers before intake reopens, so
+    // the cleared copy is never used again. Intake can reopen ahead of the write response, so the
+    // handshake ends the loss.
+    if (table_lost && axi_write_open && axi_table_write && !axi_table_abandoned && axi_write_cycle == cycle) begin
+      table_lost = 1'b0;
+      reload_cycle = cycle;
+      settle_copy(shadow_table);
     end
     if (watching_queue && queue_full_and_read()) begin
       full_queue_cycles++;
@@ -1192,13 +1216,44 @@ module depth_convert_tb;
   endtask
 
   // Four X to T probes, one on each surface, check the bases that the copy holds.
-  task automatic probe_table(input string what);
+  task automatic offer_probes();
     @(negedge clk);
     case_base = pushed;
     for (int surface = 0; surface < 4; surface++) begin
       push_probe(surface, X, T);
     end
+  endtask
+
+  task automatic probe_table(input string what);
+    offer_probes();
     wait_idle(what, 4000);
+  endtask
+
+  // Descriptors offered after a core reset wait at the port for as long as no base write follows.
+  task automatic hold_intake(input string what, input int cycles);
+    longint start;
+    longint raised;
+    start = cycle;
+    raised = -1;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (barrier_desc_ready && raised < 0) begin
+        raised = cycle;
+      end
+    end
+    if (raised >= 0) begin
+      fail($sformatf("%s: barrier_desc_ready rose on cycle %0d of %0d with no base write since the core reset",
+                     what, raised - start, cycles));
+    end
+  endtask
+
+  // One base write loads the copy from all eight registers, which the core reset keeps.
+  task automatic reload_after_reset(input string what, input logic [11:0] address, input logic [31:0] value,
+                                    input int cycles);
+    if (table_lost) begin
+      hold_intake(what, cycles);
+      write_register(address, value);
+    end
   endtask
 
   task automatic set_traffic(input int request_ready, input int write_ready, input int read_gap, input int lowest,
@@ -1310,8 +1365,10 @@ module depth_convert_tb;
   endtask
 
   task automatic test_reset_core();
+    logic [31:0] bases [8];
     set_traffic(80, 80, 20, 4, 30, 80, 20, 80);
     start_case("mixed", 1'b1);
+    case_table(0, bases);
     wait_until_in_flight(30, 8);
 
     // L2 and the issuer stall, so offers are pending at edge A
@@ -1319,12 +1376,200 @@ module depth_convert_tb;
     wait_clk(80);
     core_reset(int'($urandom_range(1)), 1'b1);
     set_traffic(80, 80, 20, 4, 30, 80, 20, 80);
+
+    // the probe waits until the table is written again
+    hold_intake("descriptor after the core reset", 200);
+    expect_register(CONTROL, 32'h1, 32'h1);
+    expect_register(STATUS, 32'h3, 32'h0);
+    program_table(bases);
     wait_idle("descriptor after the core reset", 4000);
     wait_clk(8);
     expect_register(TILES_DONE, 32'hFFFF_FFFF, 32'd1);
     expect_register(FITS_FAILED, 32'hFFFF_FFFF, 32'd0);
     expect_register(STATUS, 32'h3, 32'h0);
     run_case("ops");
+  endtask
+
+  // FAR TILES
+  function automatic longint window_sector(input logic [31:0] base, input int tile, input bit stencil);
+    if (stencil) begin
+      return (((longint'(base) + tile) % (64'd1 << 35)) * 2) % (64'd1 << 36) - longint'(window_base);
+    end
+    return ((longint'(base) + tile) % (64'd1 << 33)) * 8 - longint'(window_base);
+  endfunction
+
+  function automatic int morton(input int index);
+    int x;
+    int y;
+    x = index % 8;
+    y = index / 8;
+    return (x & 1) | ((y & 1) << 1) | ((x & 2) << 1) | ((y & 2) << 2) | ((x & 4) << 2) | ((y & 4) << 3);
+  endfunction
+
+  // Planes 0 to 2 stay in range, clamp high and clamp low, and plane 3 is random.
+  function automatic logic [511:0] random_record();
+    logic [511:0] record;
+    record = '0;
+    record[95:0] = {32'hFFFF_FDC0, 32'h0000_0180, 32'h0012_3400};
+    record[191:96] = {32'h0000_0000, 32'h0004_0000, 32'hFFFF_F000};
+    record[287:192] = {32'hFFFF_F800, 32'hFFFF_FD00, 32'h0000_0010};
+    record[383:288] = {32'($urandom_range(32'h1_FFFF)) - 32'h1_0000, 32'($urandom_range(32'h1_FFFF)) - 32'h1_0000,
+                       32'($urandom_range(32'hFF00_0000))};
+    for (int index = 0; index < 64; index++) begin
+      record[384 + 2 * index +: 2] = 2'($urandom);
+    end
+    return record;
+  endfunction
+
+  function automatic logic [23:0] record_depth(input logic [511:0] record, input int index);
+    logic [95:0] plane;
+    longint      total;
+    plane = record[96 * int'(record[384 + 2 * index +: 2]) +: 96];
+    total = longint'(plane[31:0]) + longint'(index % 8) * longint'($signed(plane[63:32])) +
+            longint'(index / 8) * longint'($signed(plane[95:64])) + 64'd128;
+    total = total >>> 8;
+    if (total < 0) begin
+      return '0;
+    end
+    if (total > 64'hFF_FFFF) begin
+      return 24'hFF_FFFF;
+    end
+    return 24'(total);
+  endfunction
+
+  function automatic logic [2047:0] expanded(input logic [511:0] record, input logic [511:0] stencil);
+    logic [2047:0] words;
+    for (int index = 0; index < 64; index++) begin
+      words[32 * morton(index) +: 32] = {stencil[8 * index +: 8], record_depth(record, index)};
+    end
+    return words;
+  endfunction
+
+  function automatic logic [2047:0] texture(input logic [511:0] record);
+    logic [2047:0] words;
+    for (int index = 0; index < 64; index++) begin
+      words[32 * index +: 32] = {8'h00, record_depth(record, index)};
+    end
+    return words;
+  endfunction
+
+  function automatic void expect_far(input longint sector, input int beats, input logic [2047:0] data);
+    for (int beat = 0; beat < beats; beat++) begin
+      far_image[int'(sector) + beat] = data[256 * beat +: 256];
+    end
+  endfunction
+
+  task automatic place_far(input longint sector, input int beats, input logic [2047:0] data);
+    for (int beat = 0; beat < beats; beat++) begin
+      l2.memory[int'(sector) + beat] = data[256 * beat +: 256];
+    end
+    expect_far(sector, beats, data);
+  endtask
+
+  task automatic check_far_memory(input string what);
+    logic [255:0] wanted;
+    int           differing;
+    differing = 0;
+    for (int sector = 0; sector < WINDOW_SECTORS; sector++) begin
+      wanted = '0;
+      if (far_image.exists(sector)) begin
+        wanted = far_image[sector];
+      end
+      if (l2.memory[sector] !== wanted) begin
+        if (differing < 4) begin
+          fail($sformatf("%s: sector %09h holds %064h, expected %064h", what, longint'(sector) + window_base,
+                         l2.memory[sector], wanted));
+        end
+        differing++;
+      end
+    end
+    if (differing > 4) begin
+      fail($sformatf("%s: %0d sectors differ in all", what, differing));
+    end
+  endtask
+
+  // CORE RESET WITH INTAKE ENABLED
+  // Tile 0x100001 lies far above the model's 2 MB, so the window starts at sector 0x800000 here
+  // and every stencil base carries 0x300000. Tile 0x100000 + k then takes the sectors that tile k
+  // takes with the probe tables.
+  task automatic test_reset_intake();
+    logic [31:0]  bases_before [8];
+    logic [31:0]  bases_after [8];
+    logic [511:0] record [2];
+    logic [511:0] stencil;
+    longint       serial;
+    int           tile;
+    int           span;
+
+    set_traffic(100, 100, 0, 8, 8, 100, 0, 100);
+    window_base = 36'h80_0000;
+    tile = 'h100001;
+    for (int surface = 0; surface < 4; surface++) begin
+      bases_before[2*surface] = table_a[2*surface];
+      bases_before[2*surface+1] = table_a[2*surface+1] + 32'h30_0000;
+    end
+    bases_after = bases_before;
+    bases_after[0] = table_b[0];
+
+    // a record in the slot of each table, one stencil block
+    l2.clear_memory();
+    far_image.delete();
+    record[0] = random_record();
+    record[1] = random_record();
+    stencil = random_wide();
+    place_far(window_sector(bases_before[0], tile, 1'b0), 2, 2048'(record[0]));
+    place_far(window_sector(bases_after[0], tile, 1'b0), 2, 2048'(record[1]));
+    place_far(window_sector(bases_before[1], tile, 1'b1), 2, 2048'(stencil));
+
+    // core reset alone in X to T traffic on empty tiles
+    program_table(bases_before);
+    set_intake(1'b1);
+    @(negedge clk);
+    case_base = pushed;
+    for (int count = 0; count < 16; count++) begin
+      push_tile_probe(count % 4, 'h100000 + probe_tile, X, T);
+      probe_tile = probe_tile == 'hFF ? 'h40 : probe_tile + 1;
+    end
+    wait_until_in_flight(4, 2);
+    core_reset(int'($urandom_range(1)), 1'b0);
+    serial = pushed;
+    push_tile_probe(0, tile, P, X);
+
+    hold_intake("P to X of tile 100001 after a core reset", 600);
+    expect_register(CONTROL, 32'h1, 32'h1);
+    expect_register(STATUS, 32'h3, 32'h0);
+
+    // table written again with a new depth base for surface 0
+    write_register(SURFACE_TABLE, bases_after[0]);
+    span = int'(axi_response_cycle - axi_write_cycle);
+    program_table(bases_after);
+    set_intake(1'b1);
+    wait_idle("P to X of tile 100001 after a core reset", 4000);
+    if (accepted > serial) begin
+      $display("tile 100001 taken %0d cycles after the base write's handshake, its response %0d cycles after it",
+               desc_accept_cycle[serial % HISTORY] - reload_cycle, span);
+      if (desc_accept_cycle[serial % HISTORY] - reload_cycle > span + REOPEN_DELAY) begin
+        fail($sformatf("tile 100001 taken %0d cycles after the write response that reopens intake",
+                       desc_accept_cycle[serial % HISTORY] - reload_cycle - span));
+      end
+    end
+    expect_far(window_sector(bases_after[0], tile, 1'b0), 8, expanded(record[1], stencil));
+    check_far_memory("P to X of tile 100001 after a core reset");
+
+    // both resets, as at power-on
+    // CONTROL is set ahead of the table, against the order software keeps, so that only the
+    // missing load holds intake closed.
+    both_reset();
+    expect_register(CONTROL, 32'h1, 32'h0);
+    set_intake(1'b1);
+    @(negedge clk);
+    push_tile_probe(0, tile, P, T);
+    hold_intake("P to T of tile 100001 after both resets", 600);
+    write_register(SURFACE_TABLE, bases_before[0]);
+    wait_idle("P to T of tile 100001 after both resets", 4000);
+    expect_far(window_sector(bases_before[0], tile, 1'b0), 8, texture(record[0]));
+    check_far_memory("P to T of tile 100001 after both resets");
+    window_base = '0;
   endtask
 
   task automatic test_reset_axi();
@@ -1396,6 +1641,7 @@ module depth_convert_tb;
           probe_table("probe before the reset");
           if (kind == 0) begin
             core_reset(phase, 1'b1);
+            reload_after_reset("descriptor after a core reset", SURFACE_TABLE, current[0], 64);
             wait_idle("descriptor after the core reset", 4000);
             probe_table("probe after a core reset");
           end else begin
@@ -1443,7 +1689,9 @@ module depth_convert_tb;
           rst_n = 1'b1;
           wait (writer_done);
           wait_clk(2);
-          probe_table($sformatf("probe after a core reset %0d cycles into a load", offset));
+          offer_probes();
+          reload_after_reset("probe after a core reset in a load", SURFACE_TABLE + 12'h8, table_b[2], 32);
+          wait_idle($sformatf("probe after a core reset %0d cycles into a load", offset), 4000);
         end else begin
           // edge A falls offset clk edges after the write is taken
           repeat (offset / 2 - 1) @(posedge axi_clk);
@@ -1902,7 +2150,11 @@ module depth_convert_tb;
           if (kind != 0) begin
             expect_register(CONTROL, 32'h1, 32'h0);
             set_intake(1'b1);
+          end else begin
+            expect_register(CONTROL, 32'h1, 32'h1);
           end
+          reload_after_reset($sformatf("%s reset on edge %0d of a load", name, offset), SURFACE_TABLE + 12'h8,
+                             table_b[2], 32);
           wait_idle($sformatf("%s reset on edge %0d of a load (%s, %s)", name, offset,
                               busy ? "busy" : "idle", parity ? "odd" : "even"), 4000);
           probe_table($sformatf("probe after a %s reset on edge %0d of a load", name, offset));
@@ -2037,6 +2289,10 @@ module depth_convert_tb;
     end
     shadow_table = zero_table;
     settle_copy(zero_table);
+    table_lost = 1'b1;
+    lost_reported = 1'b0;
+    reload_cycle = -1;
+    window_base = '0;
 
     rst_n = 1'b0;
     axi_resetn = 1'b0;
@@ -2079,7 +2335,11 @@ module depth_convert_tb;
         set_traffic(75, 75, 20, 4, 24, 80, 10, 80);
         run_case("surface_change");
       end
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_intake();
+        test_reset_core();
+      end
+      "reset_intake": test_reset_intake();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "workload": test_workload();

@@ -382,7 +382,8 @@ placed database. It takes about 15 minutes (948 s at a1f8df9).
 `make lanes` builds the testbench at LANES 4 and 8 and runs the sign-off runs
 and six more seeds at each, on the RTL alone, in two to three minutes at 4
 threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
-`reset_load_both` and `reset_random` on the RTL in about 80 s.
+`reset_load_both`, `reset_random` and `reset_intake` on the RTL in about
+100 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs
 `signoff run signoff/depth_convert.toml` beside the own scripts: 2 h 59 min
