@@ -204,15 +204,10 @@ def check_mouths(block, boxes):
         if not check(keep_out, f"mouth of channel {name} has no placement keep-out"):
             continue
         box = keep_out[0]
-        inside = []
-        for inst in block.getInsts():
-            if not inst.isPlaced() or inst.isFixed() or inst.getMaster().isBlock():
-                continue
-            cell = box_microns(block, inst.getBBox())
-            if (min(box[2], cell[2]) - max(box[0], cell[0]) > TOLERANCE
-                    and min(box[3], cell[3]) - max(box[1], cell[1]) > TOLERANCE):
-                inside.append(inst.getName())
-        check(not inside, f"{len(inside)} cells are placed in the keep-out of channel {name}, {inside[:1]}")
+        rows = [row.getName() for row in block.getRows()
+                if min(box[2], box_microns(block, row.getBBox())[2]) - max(box[0], box_microns(block, row.getBBox())[0]) > TOLERANCE
+                and min(box[3], box_microns(block, row.getBBox())[3]) - max(box[1], box_microns(block, row.getBBox())[1]) > TOLERANCE]
+        check(not rows, f"{len(rows)} rows run under the keep-out of channel {name}, {rows[:1]}")
 
 
 # PINS
