@@ -731,3 +731,23 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 2,588 markers after 19 iterations
      - 357 drivers given a stronger cell (scan flops missed by a name lookup), 511 new masters, 949 nets routed again; 1,371 slew misses on estimates
      - Sizing round on the routed block
+   * - same RTL without the keep-outs, ``make groute``
+     - 9698b5d
+     - global route after repair, 8 threads
+     - -84.4 at global route after repair
+     - -17,718
+     - FF -10.0 (5)
+     - 0
+     - not routed
+     - 87,598 at synthesis
+     - Mouth keep-outs and the core-reset mend
+   * - sign-off run with mouth keep-outs
+     - e960847, moved to 48646a3 before its sign-off step
+     - ``make signoff NUM_CORES=8``; stopped in the ECO stage's sizing round
+     - -7.8 at global route after repair; -18.7 after the ECO stage's repair on estimates; -1,406.4 after its new route
+     - -40.6 at global route after repair
+     - FF -23.0 (136) at global route after repair
+     - 4
+     - route stage 0 markers; ECO stage's new route 47 markers
+     - 87,598 at synthesis
+     - Mouth keep-outs and the core-reset mend

@@ -28,6 +28,18 @@ stage's hold rounds (1e0a837) and its sizing round (b92469e) to the flow
 of the last sign-off run below; each was judged on trials, and no
 sign-off run of HEAD has been made.
 
+HEAD also holds the core-reset mend (9698b5d: after a core reset,
+`barrier_desc_ready` stays low until a surface-table load made after the
+reset; test `reset_intake`, review rows R21 to R24) and a placement
+keep-out over the top of each channel mouth (e960847). The one run of that
+content (runs, Mouth keep-outs and the core-reset mend) reached -7.8 ps of
+SS setup on 16 endpoints at global route after repair and a route stage
+with zero markers, but the ECO stage's new route of every signal net ended
+at 47 markers, and after it the flow read -1,406.4 ps, a sign of nets
+without a proper route. The run was stopped unfinished, so HEAD has no
+sign-off verdict, and the figures below are those of earlier content.
+Synthesis of HEAD gives 87,598 cells (87,210 before the mend).
+
 The last sign-off run is the sign-off run of 0417760 resumed from its
 route stage. `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of 0417760
 from a clean checkout with an empty HOME and an empty build folder died
@@ -273,8 +285,10 @@ route stage (best routed figure where it differs):
   goal of -50 ps;
 - the ECO stage's new route of the landing register's content, which does
   not converge (28 markers; 70 in one square at the mouth of the channel
-  between the staging SRAMs of bank 1 when capped at 20 iterations), so
-  HEAD's RTL has no routed sign-off figure;
+  between the staging SRAMs of bank 1 when capped at 20 iterations); with
+  the mouth keep-outs of e960847 it ended at 47 markers, 14 of them still
+  at the top of S2, and setup read -1,406.4 ps after it, so HEAD's RTL has
+  no routed sign-off figure;
 - the ECO stage's full re-route, which undoes its setup repair: the same
   repair run a second time on that route's own extraction reaches
   -30.2 ps on estimates (trial E3), but neither that trial's route of the
