@@ -204,9 +204,12 @@ def check_mouths(block, boxes):
         if not check(keep_out, f"mouth of channel {name} has no placement keep-out"):
             continue
         box = keep_out[0]
-        rows = [row.getName() for row in block.getRows()
-                if min(box[2], box_microns(block, row.getBBox())[2]) - max(box[0], box_microns(block, row.getBBox())[0]) > TOLERANCE
-                and min(box[3], box_microns(block, row.getBBox())[3]) - max(box[1], box_microns(block, row.getBBox())[1]) > TOLERANCE]
+        rows = []
+        for row in block.getRows():
+            row_box = box_microns(block, row.getBBox())
+            if (min(box[2], row_box[2]) - max(box[0], row_box[0]) > TOLERANCE
+                    and min(box[3], row_box[3]) - max(box[1], row_box[1]) > TOLERANCE):
+                rows.append(row.getName())
         check(not rows, f"{len(rows)} rows run under the keep-out of channel {name}, {rows[:1]}")
 
 

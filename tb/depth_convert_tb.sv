@@ -421,13 +421,17 @@ module depth_convert_tb;
     return request_code(desc_source[id], int'(desc_word[id][3:2]), desc_fit_failed[id], desc_step[id][choice]);
   endfunction
 
+  function automatic longint tile_sector(input logic [31:0] base, input longint tile, input bit stencil);
+    if (stencil) begin
+      return (((longint'(base) + tile) % (64'd1 << 35)) * 2) % (64'd1 << 36);
+    end
+    return ((longint'(base) + tile) % (64'd1 << 33)) * 8;
+  endfunction
+
   function automatic longint request_sector(input int id, input int choice, input logic [7:0] code);
     longint tile;
     tile = longint'(desc_word[id][31:8]);
-    if (code[6]) begin
-      return (((longint'(desc_stencil_base[id][choice]) + tile) % (64'd1 << 35)) * 2) % (64'd1 << 36);
-    end
-    return ((longint'(desc_depth_base[id][choice]) + tile) % (64'd1 << 33)) * 8;
+    return tile_sector(code[6] ? desc_stencil_base[id][choice] : desc_depth_base[id][choice], tile, code[6]);
   endfunction
 
   function automatic bit traffic_finished(input int id);
@@ -1392,10 +1396,7 @@ module depth_convert_tb;
 
   // FAR TILES
   function automatic longint window_sector(input logic [31:0] base, input int tile, input bit stencil);
-    if (stencil) begin
-      return (((longint'(base) + tile) % (64'd1 << 35)) * 2) % (64'd1 << 36) - longint'(window_base);
-    end
-    return ((longint'(base) + tile) % (64'd1 << 33)) * 8 - longint'(window_base);
+    return tile_sector(base, tile, stencil) - longint'(window_base);
   endfunction
 
   function automatic int morton(input int index);
