@@ -14,8 +14,31 @@ if {![info exists ::env(ECO_STEP)]} {
   proc eco_step {step {round 0}} {
     exec env ECO_STEP=$step ECO_ROUND=$round openroad -no_init -exit -threads $::threads [info script] >@ stdout 2>@ stderr
   }
+  # The stage works on the routed block's own wires: Vt swaps, a sizing
+  # round and the scan-enable hold rounds, each of which keeps every wire
+  # or routes only the few nets that it changed. The repair with new
+  # buffers and the new route of every signal net (steps repair, route
+  # and extract) run only with ECO_REROUTE=1. On the sign-off run of
+  # e960847 they took the block from SS setup -167.8 ps on 854 endpoints
+  # to -18.7 ps on 4 on estimates, with 1,029 new cells, and the new route
+  # then ended at 47 markers after two hours and read -1,406.4 ps: its
+  # global route overflowed on 657 tracks (4 on the global-route stage's
+  # own), over the SRAM row and at the top of the second channel, and the
+  # detailed router sent nets there on detours (534 um of wire for a net
+  # of 45 um half-perimeter; runs, Routed block kept in the ECO stage).
+  set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+  if {$reroute} {
+    set steps {before repair route extract swap size hold}
+  } else {
+    set steps {before swap size hold}
+    file copy -force $flow_dir/route/reports/drc.rpt $reports/drc.rpt
+    set file [open $reports/eco_changes.rpt w]
+    puts $file "added instances 0"
+    puts $file "removed instances 0"
+    puts $file "repair step not run; the routed block keeps its wires (ECO_REROUTE unset)"
+    close $file
+  }
   # ECO_FROM restarts the stage at a step whose inputs are on disk.
-  set steps {before repair route extract swap size hold}
   set first [lsearch $steps [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "before"}]]
   if {$first < 0} {
     error "ECO_FROM must be one of $steps"
@@ -81,7 +104,7 @@ if {![info exists ::env(ECO_STEP)]} {
 
   if {$first <= [lsearch $steps size]} {
     set file [open $out/latest w]
-    puts $file "swapped after"
+    puts $file [expr {$reroute ? "swapped after" : "swapped before"}]
     close $file
     if {[eco_round size 1]} {
       set drc drc.size1.rpt
@@ -422,9 +445,9 @@ if {$step eq "extract"} {
   extract $out/$design.after.spef
 }
 
-# VT SWAP ON THE NEW ROUTE
-# The new route moves the failing paths, so setup is repaired once more on
-# its extraction, by swaps alone. Every LVT logic cell on a failing SS path
+# VT SWAP ON THE ROUTED BLOCK
+# Setup is repaired on the extraction of the routed block (of the new
+# route with ECO_REROUTE=1), by swaps alone. Every LVT logic cell on a failing SS path
 # takes its SLVT twin, whose outline and pins are the LVT cell's, so each
 # wire stays as routed and the extraction still holds. On the databases of
 # the sign-off run of 6473c0f, 2,031 swaps took the ECO stage's route from
@@ -434,13 +457,20 @@ if {$step eq "extract"} {
 # took that route from -356.5 to -323.7 ps, hold unchanged (runs, Vt swap
 # after routing).
 if {$step eq "swap"} {
-  read_db $out/$design.routed.odb
-  read_timing $out/$design.after.spef
+  if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+    read_db $out/$design.routed.odb
+    read_timing $out/$design.after.spef
+    set before route
+  } else {
+    read_db $flow_dir/route/$design.odb
+    read_timing $out/$design.before.spef
+    set before before
+  }
   read_parasitic_estimates
   set_thread_count $threads
   set db [ord::get_db]
-  timing_summary $reports/timing.route.rpt
-  electrical_summary route
+  timing_summary $reports/timing.$before.rpt
+  electrical_summary $before
 
   # A swap calls back into the global router, which crashes on a block
   # whose routes it has not loaded (signal 11 in GlobalRouter::addDirtyNet).
