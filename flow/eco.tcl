@@ -106,8 +106,11 @@ if {![info exists ::env(ECO_STEP)]} {
     set file [open $out/latest w]
     puts $file [expr {$reroute ? "swapped after" : "swapped before"}]
     close $file
-    if {[eco_round size 1]} {
-      set drc drc.size1.rpt
+    # Sizing rounds, while a round still changes cells: each times the
+    # block on the extraction of the round before.
+    for {set round 1} {$round <= 3} {incr round} {
+      if {![eco_round size $round]} break
+      set drc drc.size$round.rpt
     }
   }
   # Hold rounds: three with cells, and a last one that only times the
@@ -577,7 +580,7 @@ if {$step eq "size"} {
   set cells_before [placed_cells]
   repair_timing -setup -sequence sizeup,vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
       -setup_margin 5 -repair_tns 100 -max_passes 5
-  timing_summary $reports/timing.size.rpt
+  timing_summary $reports/timing.size$::env(ECO_ROUND).rpt
 
   remove_fillers
   place_changed $block $cells_before
@@ -616,7 +619,7 @@ if {$step eq "size"} {
   write_db $out/$design.sized.odb
 
   set report [open $reports/eco_changes.rpt a]
-  puts $report "\nSETUP ROUND: [llength $resized] cells resized, [llength $moved] moved, [dict size $changed] nets routed again"
+  puts $report "\nSETUP ROUND $::env(ECO_ROUND): [llength $resized] cells resized, [llength $moved] moved, [dict size $changed] nets routed again"
   puts $report [join $resized \n]
   close $report
   set file [open $out/size.count w]
@@ -630,7 +633,7 @@ if {$step eq "size_route"} {
   read_db $out/$design.sized.odb
   set_thread_count $threads
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $reports/drc.size1.rpt -verbose 1
+  detailed_route -output_drc $reports/drc.size$::env(ECO_ROUND).rpt -verbose 1
   write_db $out/$design.sized_routed.odb
 }
 
@@ -657,6 +660,7 @@ if {$step eq "size_extract"} {
 # extracted parasitics. The cell is timed in the next round, on the next
 # extraction.
 set hold_margin 10
+set endpoint_hold_margin 3
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Delays at the smallest input slew and load of the LVT Liberty tables, ps
 set hold_cell_delays {SS {19.0 28.6 39.5 51.6} FF {11.0 16.6 22.7 29.6}}
@@ -688,61 +692,126 @@ if {$step eq "hold"} {
   dict for {pin slacks} $misses {
     puts $report [format "  %s (%s)" $pin [join [lmap {corner slack} $slacks {format "%s %.1f ps" $corner $slack}] ", "]]
   }
-  set inserted 0
-  if {$round <= 3 && [dict size $misses]} {
-    set index 0
-    while {$index < 3} {
-      set enough 1
-      dict for {corner slack} $worst {
-        if {$slack < 1e30 && [lindex [dict get $hold_cell_delays $corner] $index] < $hold_margin - $slack} {
-          set enough 0
-        }
-      }
-      if {$enough} break
-      incr index
+  # Endpoints with less than the endpoint margin of hold at SS or FF,
+  # scan_en held at 0 (func); the sign-off run of 088cd77 missed hold at
+  # FF by 0.6 ps on three staging write registers. Each gets a delay cell
+  # in front of its pin where setup at SS keeps 20 ps beyond the cell's
+  # delay; the cell then adds one net and opens only the net of that pin.
+  set endpoint_misses [dict create]
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $endpoint_hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_cells -quiet -of_objects $pin] eq ""} continue
+      dict set endpoint_misses [get_full_name $pin] $corner [get_property $path slack]
     }
-    set cell [lindex $hold_cells $index]
+  }
+  puts $report "[dict size $endpoint_misses] endpoints under $endpoint_hold_margin ps of hold at SS or FF in func"
 
+  set inserted 0
+  if {$round <= 3 && ([dict size $misses] || [dict size $endpoint_misses])} {
     global_route_layers
     global_route -start_incremental -allow_congestion
     unset_dont_use [get_lib_cells $hold_cells]
-    set port_net [$block findNet scan_en]
-    set loads {}
-    set changed [dict create scan_en 1]
-    foreach iterm [$port_net getITerms] {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set load_inst [$iterm getInst]
-    }
-    if {![llength $loads]} {
-      error "hold step: the scan_en port drives no cell"
-    }
     set dbu [$block getDbUnitsPerMicron]
-    lassign [$load_inst getLocation] x y
-    set name hold_scan_en_${round}_
-    insert_buffer -buffer_cell $cell -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $name -net_name ${name}net
-    # insert_buffer may append a number to the names that it is given.
-    set found [get_cells -quiet ${name}*]
-    if {[llength $found] != 1} {
-      error "hold step: insert_buffer made no single cell $name* at the scan_en port ([llength $found] found)"
-    }
-    set new [sta::sta_to_db_inst $found]
-    foreach iterm [$new getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
+    set changed [dict create]
+    set new_cells {}
+
+    # Inserts one delay cell in front of the pins, at the given point in
+    # database units, and adds its nets to the changed ones. Returns the
+    # new cell.
+    proc insert_hold_cell {cell pins x y name} {
+      upvar changed changed new_cells new_cells dbu dbu
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $name -net_name ${name}net
+      # insert_buffer may append a number to the names that it is given.
+      set found [get_cells -quiet ${name}*]
+      if {[llength $found] != 1} {
+        error "hold step: insert_buffer made no single cell $name* ([llength $found] found)"
       }
+      set new [sta::sta_to_db_inst $found]
+      foreach iterm [$new getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] 1
+        }
+      }
+      lappend new_cells $new
+      return $new
+    }
+
+    # The smallest delay cell that covers each corner's need, ps.
+    proc hold_cell_index {needs} {
+      for {set index 0} {$index < 3} {incr index} {
+        set enough 1
+        dict for {corner need} $needs {
+          if {[lindex [dict get $::hold_cell_delays $corner] $index] < $need} {
+            set enough 0
+          }
+        }
+        if {$enough} break
+      }
+      return $index
+    }
+
+    if {[dict size $misses]} {
+      set needs [dict create]
+      dict for {corner slack} $worst {
+        if {$slack < 1e30} {
+          dict set needs $corner [expr {$hold_margin - $slack}]
+        }
+      }
+      set cell [lindex $hold_cells [hold_cell_index $needs]]
+      set port_net [$block findNet scan_en]
+      set loads {}
+      dict set changed scan_en 1
+      foreach iterm [$port_net getITerms] {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set load_inst [$iterm getInst]
+      }
+      if {![llength $loads]} {
+        error "hold step: the scan_en port drives no cell"
+      }
+      set new [insert_hold_cell $cell $loads {*}[$load_inst getLocation] hold_scan_en_${round}_]
+      puts $report [format "%s %s between the scan_en port and its %d loads (worst SS %.1f ps, FF %.1f ps)" \
+          [$new getName] $cell [llength $loads] [dict get $worst SS] [dict get $worst FF]]
+      incr inserted
+    }
+
+    set index 0
+    dict for {name slacks} $endpoint_misses {
+      set needs [dict create]
+      dict for {corner slack} $slacks {
+        dict set needs $corner [expr {$endpoint_hold_margin - $slack}]
+      }
+      set cell [lindex $hold_cells [hold_cell_index $needs]]
+      set pin [get_pins $name]
+      set setup 1e30
+      foreach path [find_timing_paths -scenes SS -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+        set setup [get_property $path slack]
+      }
+      set cell_delay [lindex [dict get $hold_cell_delays SS] [lsearch $hold_cells $cell]]
+      set text [join [lmap {corner slack} $slacks {format "%s %.1f ps" $corner $slack}] ", "]
+      if {$setup < $cell_delay + 20} {
+        puts $report [format "  %s (%s): not mended, SS setup %.1f ps" $name $text $setup]
+        continue
+      }
+      # At the pin itself: an SRAM's origin lies far from its pins.
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set changed [[$iterm getNet] getName] 1
+      set new [insert_hold_cell $cell $pin {*}[lrange [$iterm getAvgXY] 1 2] hold_end_${round}_${index}_]
+      puts $report [format "  %s (%s): %s %s in front, SS setup %.1f ps" $name $text [$new getName] $cell $setup]
+      incr index
+      incr inserted
     }
     set_dont_use $dont_use_cells
-    puts $report [format "%s %s between the scan_en port and its %d loads (worst SS %.1f ps, FF %.1f ps)" \
-        [$new getName] $cell [llength $loads] [dict get $worst SS] [dict get $worst FF]]
-    incr inserted
-
+  }
+  if {$inserted} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $new} {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
         lappend locked $inst
       }
     }
