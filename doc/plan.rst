@@ -710,28 +710,32 @@ keeps a setup margin, so that a hold cell does not undo setup:
   global-route parasitics after the signal nets' global route. Hold is
   not repaired here, because the resizer reroutes the whole grid after each
   hold buffer on those parasitics;
-* ECO on the routed block: slew and capacitance, setup with a 5 ps margin,
-  then hold with a 5 ps hold margin and a 5 ps setup margin, on extracted
-  parasitics; the repaired block's signal nets are then routed again from
-  the start (full global route and detailed route) around the kept clock
-  wires, because routing only the changed nets and their neighbours in the
-  kept wires did not converge on the fourth full pass, and routing the
-  clock again moved the arrivals that hold was repaired on;
-* after the ECO stage's new route: setup again on its extraction, by Vt
-  swaps alone. Every LVT logic cell on a failing SS path takes its SLVT
-  twin, which has the same outline and pins, so no wire moves; a flop at
-  either end takes its twin only where hold keeps 15 ps;
-* then hold from ``scan_en`` in rounds on each new extraction: while a
-  scan-enable pin has less than 10 ps of hold at SS or FF with ``scan_en``
-  free, one delay cell goes between the ``scan_en`` port and its buffer,
-  sized for the worst pin. The new route moves the port buffer's short
-  paths by tens of picoseconds, and a delay at the port moves the whole
-  scan-enable tree while only the two nets at the port are routed again.
-  Shift gives ``scan_en`` 4 ns of its 10 ns period, and func holds it at 0.
+* ECO on the routed block, on its own wires and extraction: first setup
+  by Vt swaps alone. Every LVT logic cell on a failing SS path takes its
+  SLVT twin, which has the same outline and pins, so no wire moves; a flop
+  at either end takes its twin only where hold keeps 15 ps;
+* then up to three sizing rounds (setup, 5 ps margin, sizing and Vt swaps
+  only, no buffer), each routing again only the nets of cells that moved
+  or changed outline, among the kept wires, and timed on a new
+  extraction;
+* then hold in rounds on each new extraction: while a scan-enable pin has
+  less than 10 ps of hold at SS or FF with ``scan_en`` free, one delay
+  cell goes between the ``scan_en`` port and its buffer, sized for the
+  worst pin; a delay at the port moves the whole scan-enable tree while
+  only the two nets at the port are routed again. Shift gives ``scan_en``
+  4 ns of its 10 ns period, and func holds it at 0. Each func endpoint
+  with less than 3 ps of hold at SS or FF gets a delay cell in front of
+  its pin, where SS setup keeps 20 ps beyond the cell's delay.
 
-The 5 ps of hold left inside the block is for the top, which times the
+The stage adds no buffer for slew, capacitance or setup. A repair with
+buffers, followed by a new route of every signal net, runs only with
+``ECO_REROUTE=1``; on every run that used it the new route undid the
+repair.
+
+Hold inside the block should leave 5 ps for the top, which times the
 block flat with its neighbours and can read hold a few picoseconds worse
-than the block alone.
+than the block alone. The hold rounds mend endpoints under 3 ps only, so
+the block leaves 3 ps (+3.1 ps at FF on the sign-off run of 2cf6a9c).
 
 Power and timing
 ----------------

@@ -58,7 +58,8 @@ release_fences [ord::get_db_block] pass_stage
 # that took more than 110 minutes without finishing its first pass. Slew,
 # capacitance and long wires are repaired here on placement estimates, and
 # legalized once; timing is repaired on the routed estimates below. The ECO
-# stage repairs slew and capacitance again on extracted parasitics.
+# stage keeps the routed wires and repairs slew and capacitance again only
+# when run with ECO_REROUTE=1.
 read_sdc_on_parasitics $sdc_file {estimate_parasitics -placement}
 repair_design
 detailed_placement -max_displacement {2000 400}
@@ -175,8 +176,8 @@ repair_timing -setup -repair_tns 100 -max_passes 5
 # routed parasitics read back as fixed ones and the resizer on placement
 # estimates, the resizer estimated every net again and timed the block on
 # placement estimates. The tree stage repairs hold on placement estimates,
-# and the ECO stage repairs it on extracted parasitics with the enable of
-# scan freed (runs, Repair after global routing).
+# and the ECO stage's hold rounds mend it on extracted parasitics with the
+# enable of scan freed (runs, Repair after global routing).
 # The cells on clock nets are locked first, so that they neither join a
 # fence nor move: on the run of 48fcabb a BUFx12 of the clk tree whose
 # sinks were all pass registers joined the pass band's fence here, was set

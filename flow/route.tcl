@@ -15,14 +15,13 @@ global_connect
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The ECO stage routes every signal net again on its repaired netlist, so
-# this route serves only the ECO stage's extraction, and its last markers
-# never reach the final layout. Its detailed route stops after 20
-# iterations: on the sign-off run of 0417760 it stood at 40 markers after
-# 20 iterations and at 30 to 45 after each of the next 40, some of which
-# ran on one thread for up to 32 minutes (more than 3 h 27 min in all, and
-# still not finished). The ECO stage's own route keeps the router's full
-# run and must end at zero markers.
+# The ECO stage keeps these wires (unless run with ECO_REROUTE=1), so a
+# marker left here reaches the final layout, and sign-off's routing check
+# fails on it. The detailed route stops after 20 iterations: on the sign-off
+# run of 0417760 it stood at 40 markers after 20 iterations and at 30 to 45
+# after each of the next 40, some of which ran on one thread for up to 32
+# minutes (more than 3 h 27 min in all, and still not finished). On the run
+# of e960847 it ended at zero markers after 6 iterations.
 detailed_route \
     -droute_end_iter 20 \
     -output_drc $reports/drc.rpt \

@@ -751,3 +751,33 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - route stage 0 markers; ECO stage's new route 47 markers
      - 87,598 at synthesis
      - Mouth keep-outs and the core-reset mend
+   * - sign-off run, routed block kept in the ECO stage
+     - 088cd77, ``make signoff`` from the ECO stage on, in a copy of the run of e960847's build folder
+     - sign-off: SIGNOFF FAIL (24 passed; failed: slack, clocks; open: electrical)
+     - -14.6 (10 endpoints); -167.8 before the ECO stage, -27.1 after its Vt swaps
+     - -79.0
+     - FF -0.6 (3), func and shift
+     - not run again (4 at the global-route stage)
+     - 0 markers (the route stage's); DRC clean beyond the stock markers
+     - 95,832 placed
+     - Routed block kept in the ECO stage
+   * - trial: the ECO stage's clock leaves routed again on M4 to M7
+     - runs/trials/eco_clock_leaves.diff on flow/eco.tcl of 2cf6a9c, on the routed database of the run of e960847; 6 threads
+     - leaves round: incremental global route, detailed route, extraction
+     - -167.7 on the extraction
+     - -26,358.6
+     - FF -0.6 (3)
+     - not counted
+     - 0 markers after 17 minutes
+     - 20 clock nets routed again; worst clock-pin slew at SS 115.5 ps (114.5 before), leaves again on M2 and M3
+     - Routed block kept in the ECO stage
+   * - sign-off run with three sizing rounds and endpoint hold cells
+     - 2cf6a9c, ``make signoff`` from the ECO stage on, in a copy of the run of 088cd77's build folder
+     - sign-off: SIGNOFF FAIL (24 passed; failed: slack, clocks; open: electrical)
+     - -14.6 (7 endpoints)
+     - -72.2
+     - met at every corner (+3.1 at FF)
+     - not run again (4 at the global-route stage)
+     - 0 markers; DRC clean beyond the stock markers
+     - 95,849 placed
+     - Routed block kept in the ECO stage

@@ -174,3 +174,16 @@ router found no access point (DRT-1231), whose nets are routed anew too.
 ``drive_round.diff`` is trial Q2 of the record Sizing round on the routed
 block, against flow/eco.tcl of b92469e; its header says how its name
 lookup missed the scan flops.
+
+``eco_clock_leaves.diff`` is the clock-leaf trial of the record Routed
+block kept in the ECO stage, against flow/eco.tcl of 2cf6a9c. It adds a
+``leaves`` round at the start of the ECO stage. Each clock net with a
+register clock pin over 50 ps of slew at SS loses its wires. It gets an
+incremental global route with the signal layers set to M4 to M7, then a
+detailed route among the kept wires and a new extraction. The trial ran
+its ``leaves``, ``leaves_route`` and ``leaves_extract`` steps
+(``ECO_STEP``) on the routed database of the run of e960847, with that
+run's extraction, at 6 threads. It took 20 nets with 93 pins. The guides
+stayed on M1 to M3, the detailed route ended at zero markers with the
+leaves again on M2 and M3, and the worst clock-pin slew at SS went from
+114.5 to 115.5 ps. Not taken.

@@ -21,340 +21,165 @@ first floorplan's routed layout is in runs/routed.png.
 
 ## Status
 
-**Release 1.0** is commit b23f704. The block is **not signed off**:
-setup at SS, hold in shift, slew and capacitance, and the placed-cell
-budget stand open. HEAD adds the landing register (2986a33), the ECO
-stage's hold rounds (1e0a837) and its sizing round (b92469e) to the flow
-of the last sign-off run below; each was judged on trials, and no
-sign-off run of HEAD has been made.
+**Release 1.0** is commit b23f704. The block is **not signed off**.
+Open: setup at SS (-14.6 ps on 7 endpoints), clock-pin slew at TT, slew
+and capacitance, and the placed-cell budget.
 
-HEAD also holds the core-reset mend (9698b5d: after a core reset,
-`barrier_desc_ready` stays low until a surface-table load made after the
-reset; test `reset_intake`, review rows R21 to R24) and a placement
-keep-out over the top of each channel mouth (e960847). The one run of that
-content (runs, Mouth keep-outs and the core-reset mend) reached -7.8 ps of
-SS setup on 16 endpoints at global route after repair and a route stage
-with zero markers, but the ECO stage's new route of every signal net ended
-at 47 markers, and after it the flow read -1,406.4 ps, a sign of nets
-without a proper route. The run was stopped unfinished, so HEAD has no
-sign-off verdict, and the figures below are those of earlier content.
-Synthesis of HEAD gives 87,598 cells (87,210 before the mend).
+The last sign-off run is that of 2cf6a9c (runs, Routed block kept in the
+ECO stage). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a
+clean clone of 2cf6a9c with an empty HOME. Its build folder started as a
+copy of the run of e960847's folder, without that run's ECO, final, view
+and sign-off folders. The stages from synthesis to route read the same
+sources, byte for byte, in e960847 and 2cf6a9c, so make's content stamps
+kept them, and make ran the ECO stage and everything after it. The run is
+therefore not one from an empty build folder. Its synthesis, floorplan,
+placement, tree and routes are those of the run of e960847 (runs, Mouth
+keep-outs and the core-reset mend), which ran from an empty build folder.
+HEAD differs from 2cf6a9c in comments of flow/route.tcl and
+flow/global_route.tcl, which make would take as a change of those
+stages, and in the README and runs/. The RTL is HEAD's: it holds the
+core-reset mend (9698b5d) and the landing register (2986a33). The
+floorplan holds the mouth keep-outs (e960847).
 
-The last sign-off run is the sign-off run of 0417760 resumed from its
-route stage. `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of 0417760
-from a clean checkout with an empty HOME and an empty build folder died
-with the machine's session in its route stage's detailed route, after 60
-iterations and 3 h 27 min at 30 to 45 markers (at global route after
-repair it had reached -60.2 ps of SS setup on 10 endpoints, against
--63.1 ps on 20 on the run of 6473c0f). Since 48fcabb the route stage stops
-its detailed route after 20 iterations, because the ECO stage routes every
-signal net again and the route stage's wires serve only its extraction.
-`make signoff` was then run again in the run's checkout and build folder
-with the route stage of 48fcabb, whose script differs from HEAD's only in
-a comment; make redid the route stage and all after it (4 h 18 min). It
-is not a run from an empty build folder, and HEAD differs from it in the
-global-route stage, which since da4115c locks the clock cells before new
-cells join their fences (below), in the ECO stage's hold rounds (1e0a837)
-and in the RTL's landing register (2986a33). It gave **SIGNOFF FAIL
-depth_convert (not signed off): 24 passed; failed: slack, clocks; open:
-electrical** (runs/resumed_signoff.txt):
+It gave **SIGNOFF FAIL depth_convert (not signed off): 24 passed; failed:
+slack, clocks; open: electrical** (runs/routed_block_kept_signoff.txt,
+paths in runs/routed_block_kept_paths.txt, layout
+runs/routed_block_kept.png):
 
-- slack: SS setup -230.7 ps on 232 endpoints, TNS -11.8 ns (-412.3 ps,
-  236, -31.0 ns on the sign-off run of 78f1fc9); hold in shift -21.8,
-  -12.0 and -13.4 ps at SS, TT and FF from `scan_en`; setup at TT met, so
-  its pending row failed as stale;
-- clocks: only the pending row of clock-pin slew at TT failed, as stale:
-  the leaf split of 0417760 took the 9 pins at 79.0 ps under 60 ps;
-- electrical: 2,181, 868 and 601 slew misses and 36, 36 and 37
-  capacitance misses at SS, TT and FF;
-- passed: size, structure, placement, grid, design, equivalence,
-  crossings, LVS, coverage, parasitics, corners, macros, bench, RTL,
+- slack: SS setup -14.6 ps on 7 of 38,869 endpoints, TNS -72.2 ps, from
+  `g_lane[1].u_lane.g_plane[2].stored[8]` through 13 OR gates and four
+  XNORs to `partial_sum` of the same lane. Hold is met at every corner in
+  func and shift (+20.8, +10.1 and +3.1 ps at SS, TT and FF). The three
+  pending rows of shift hold failed as stale, because nothing fails under
+  them, and are removed;
+- clocks: clock-pin slew at TT, 112.6 ps on 29 pins against 60 ps (no
+  pending row then; one is added);
+- electrical: 4,567, 1,563 and 862 slew misses and 202, 203 and 209
+  capacitance misses at SS, TT and FF, under their pending rows;
+- passed: size, placement, structure, design, grid, crossings,
+  equivalence, LVS, parasitics, corners, RTL, macros, bench, coverage,
   power, gate simulation, IR, routing, DRC, mutants, exceptions,
   constrained, SDC and goals.
 
 Of the own scripts, scan shift, the reset check, the views and the
 macro-crossing count passed, and `check-targets` failed on placed cells
-only (96,454 against 95,000). The route stage stopped at 40 markers, and
-the ECO stage's new route ended at zero. The worst path is the track
-queue's chain to the L2 port's credits, launched at 454.8 ps and captured
-at 402.6 ps (runs/resumed_paths.txt; layout runs/routed_resumed.png). The
-pending list is renewed with the run's figures (the two stale rows
-removed); `signoff run` was not repeated with it. Its figures are in the
-table's last column, and runs/signoff.csv is its record.
+only (95,849 against 95,000, listed pending). The pending list is renewed
+with the run's figures; `signoff run` was not repeated with it.
+runs/signoff.csv is the run's record.
 
-The sign-off run before it, of 78f1fc9, ran from the ECO stage on in a
-copy of the build folder of the sign-off run of 6473c0f (runs, Vt swap
-after routing). It gave SIGNOFF FAIL (24 passed; failed: slack; open:
-clocks, electrical), with -412.3 ps of SS setup on 236 endpoints and
-clock-pin slew at TT of 79.0 ps on 9 pins (runs/read_order_signoff.txt).
-Since 0417760 every stage reads the SDC on its parasitics, as sign-off
-does, so that the port budgets count from sign-off's reference register
-in every stage, and the tree stage splits every leaf of at least 8 flops
-whose box measures more than 60 um, the cause of the clock-pin slew
-misses (runs, Constraints on parasitics and a second ECO round).
+The run of 088cd77 before it, with one sizing round and no hold mend at
+endpoints, gave SIGNOFF FAIL (24 passed; failed: slack, clocks; open:
+electrical): SS setup -14.6 ps on 10 endpoints, FF hold -0.6 ps on 3, and
+the same clock-pin slew and electrical misses. Its figures are in the
+table's column for 088cd77.
 
-Since 0417760, five changes were tried against the cause of a miss and
-judged at global route (runs, Landing state with the L2 port; Nets between
-the zones; Repair with margins on placement estimates; Landing register):
-
-- the sequencer's landing state fenced with the L2 port in the north-west
-  (48fcabb): the chain from the track count still ran to the south-east and
-  back twice, because synthesis shares its gates with the plane-store
-  write, and global route after repair read -142.3 ps on 114 endpoints;
-  reverted (6279d64). Its run also stopped in the route stage on a clock
-  buffer that the global-route stage had clamped into the pass band's
-  fence off the site grid; the stage now locks the clock cells first
-  (da4115c);
-- the nets between the zones below the row top (both channels and the band
-  east of the plane store) split by zone with buffers on the row top
-  (trials Z and Z2): 3,033 slew misses at global route against 2,908, and
-  -86.4 ps against -60.2; not taken;
-- slew and capacitance repaired on placement estimates with 30% margins
-  (trial M): 1,867 slew and 30 capacitance misses at global route against
-  2,908 and 117, but 2,507 more cells and -103.6 ps; not taken yet. Its
-  route stage was started again and stopped unfinished to free the
-  machine for the landing register's runs;
-- the landing register (2986a33, an RTL change after freeze; runs,
-  Landing register): the track queue's worst path at global route went
-  from -31.4 ps to +41.2 ps, and no endpoint from the sequencer fails
-  there; the worst are lane and fit paths (-106.7 ps on 16 endpoints),
-  which move by tens of picoseconds between placements. Taken. Routed,
-  its block before the ECO stage reads -137.9 ps on 592 endpoints
-  (-175.8 ps on 1,110 on the resumed run), and -119.1 ps on 8 after the
-  ECO stage's repair on estimates (-34.0 ps on 5). The ECO stage's new
-  route then stood at 28 markers from its 29th iteration to its 46th and
-  was stopped without a routed database, so this content has no final
-  stage and no sign-off verdict. Fencing the track queue with the L2 port on top of it (trial F)
-  moved the crossing to the read engine's push (-82.5 ps on 38 endpoints,
-  8 of them sequencer to L2 port) and was not taken.
-
-Since the resumed run, the ECO stage ends with hold rounds from
-`scan_en` on the routed block (runs, Hold from scan_en after the route):
-while a scan-enable pin has less than 10 ps of hold at SS or FF, one delay
-cell goes between the `scan_en` port and its buffer, and only the two nets
-at the port are routed again. On the resumed run's ECO database (trial H)
-one HB4xp67 left no pin under the margin, and the sign-off command's slack
-check found shift hold met at SS, TT and FF, with func timing, slew and
-route markers unchanged. The pending rows of shift hold stay until a
-sign-off run of the flow shows them met. A setup round by the same means
-(trial S) stopped in repair_timing and was not taken.
-
-Since b92469e the ECO stage makes a sizing round after its Vt swaps, ahead
-of the hold rounds (runs, Sizing round on the routed block): with the
-routes loaded and the changed nets estimated from placement, repair_timing
-sizes cells up and swaps Vt on the routed block's own extraction, adding
-no buffer, and only the nets of cells that moved or took another outline
-are routed again among the kept wires. On the resumed run's ECO database
-(trial Q) it gave 162 cells a new master and routed 194 nets again to
-zero markers, and the sign-off command's slack check then read SS setup
--175.6 ps on 48 endpoints, 2.09 ns in all, against -230.7 ps on 232 and
-11.78 ns, with shift hold met after the hold round. Buffering there still
-stops on the saved guides (RSZ-0074). A drive pass ahead of it, which
-gives the drivers of nets with a slew or capacitance miss a stronger cell
-(trial Q2), changed too many nets for the round's route to converge in
-the time left, and missed the scan flops through a name lookup; not
-taken.
-
-The landing register's own routed block has no sign-off figure: its ECO
-stage's new route stood at 28 markers from its 29th iteration to its
-46th and was stopped. Capped at 20 iterations (trial R), that route ends
-at 70 markers, all in one 10 um square at the mouth of the channel
-between the staging SRAMs of bank 1, on 43 nets of which 19 are bits of
-the landing register's return word; new global routes for those nets
-took them to 18 after another 20 iterations, all in the same square. The likely cause is the
-placement of the return word's 256 registers, whose nets converge on that
-mouth; this is the first thing to mend before a sign-off run of HEAD
-(runs, Landing register).
-
-The last uninterrupted run from an empty build folder is the sign-off run
-of 6473c0f (4 h 38 min; runs, Sign-off run with the clock routed first),
-whose flow differs from HEAD's in the ECO stage and by 0417760. It gave
-**SIGNOFF FAIL** (24 passed; failed: slack, clocks; open: electrical),
-failing only on two pending rows, hold at FF in func and the port skew
-of clk, under which nothing failed any more; renewed, the pending list
-gave SIGNOFF OPEN (25 passed).
-
-Against the sign-off run of 537c2bd, routing the clock nets first, alone,
-globally and in detail (runs, Clock routed first) closed the port skew
-(173 ps against 50 before) and hold in func at every corner (-20.4 ps at
-FF before), and brought the routed block before the ECO stage from
--236.4 to -184.1 ps of SS setup and from -105.0 to -45.2 ps of FF hold.
-The ECO stage's new signal route again undid its setup repair, from
--52.2 ps on estimates to -356.2 ps, worse than on the earlier run
-(-288.6 ps).
-
-On the routed block before the ECO stage, the same swaps reach -114.5 ps
-on 141 endpoints with hold unchanged (runs, Vt swap after routing). An
-ECO stage that keeps those wires and routes only the changed nets around
-them converged in the detailed router (62,264 markers, then 4,435 after
-one iteration), but each time the router ripped up a kept net it could
-stop with DRT-1231 on one of that net's pins; with six access points a
-pin it ran through without stopping, but stood at 24 markers from its
-ninth iteration on (trial G2 in the same record). The stage still routes
-every signal net again.
-
-Trials after the run of 6473c0f (runs, Estimates fitted to the
-extraction), none of them taken into the flow:
-
-- Layer values fitted to the routed block's own extraction bring the
-  global-route estimate within 44 ps of the extraction in SS setup and
-  within 4% in failing endpoints (1,125 against 1,164; 148 with the
-  platform's values). On them, the stage of 6473c0f reads -135.4 ps on
-  1,134 endpoints at global route, not -63.1 ps on 20.
-- Repairing slew, capacitance and hold on that estimate, with the scan
-  flops free to be sized up, reaches -84.9 ps on 6 endpoints and clears
-  the slew misses at global route. But the resizer's reroutes there
-  appear not to see the other nets' tracks: the detailed route began at 115,197
-  markers, twice the stage's, and a congestion-aware global route of the
-  same netlist read -180.6 ps. A second round of the repair on that route
-  lost only 35 ps to the next congestion-aware route (-124.2 ps on 91
-  endpoints, 318 slew misses). Repair in rounds is the next change to
-  route in detail.
-
-Release 1.0 rests on one uninterrupted `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` of fbb9422 from a clean checkout with an empty
-HOME (2 h 59 min; runs, Release run), which gave **SIGNOFF FAIL** (24
-passed; failed: slack, record; open: clocks, electrical); its
-flow, RTL, constraints and sign-off configuration are those of fbb9422,
-and its hand-off views are that run's.
+Since 088cd77 the ECO stage keeps the routed block's wires. It makes Vt
+swaps on failing paths, sizing rounds that route again only the nets of
+cells that moved or changed outline, and hold rounds with delay cells
+ahead of the `scan_en` port's loads and of endpoints under 3 ps of hold.
+The repair with new buffers and a new route of every signal net runs only
+with `ECO_REROUTE=1` (Known weaknesses).
 
 Closed:
 
-- the specification (doc/), the review table with the rows of the floorplan
-  change, the reference model and its cases, the RTL, frozen at 5a46687, and
-  the self-checking testbench with 100% line and branch coverage, short runs
+- the specification (doc/), the review table, the reference model and its
+  cases, the RTL (frozen at 5a46687, with the landing register and the
+  core-reset mend since, each for a named report or test), and the
+  self-checking testbench with 100% line and branch coverage, short runs
   at LANES 4 and 8, reset sweeps across the crossing, and an argument for
   each surviving mutant (Known weaknesses)
 - the second floorplan: the macro row from the west core edge with two 20 um
   channels, L2 pins north of the row, clock, reset and scan pins on the east
-  edge, a signal blockage on M5 to M7 over every macro, and six exclusive
-  fences, the north-west and north-east ones near 43% at floorplan; no
-  signal net crosses a macro at global route or in the final layout
-- detailed routing of the second floorplan and of the ECO stage: zero
-  markers, DRC clean beyond the stock markers and LVS clean in sign-off
+  edge, a signal blockage on M5 to M7 over every macro, six exclusive
+  fences, and a placement keep-out over the top of each channel mouth; no
+  signal net crosses a macro in the final layout
+- detailed routing: zero markers, DRC clean beyond the stock markers and
+  LVS clean in sign-off
 - the netlist proved equal to the RTL in sign-off (synthesis with -keepdc),
   and scan shift passing on all 8 chains, none ending on a synchronizer's
   first stage
 - the clock tree built per region, scan chains stitched again leaf by leaf
-  after the tree (2,343 hold cells after the tree, from 7,591)
+  after the tree
+- timing: setup at TT and FF, output setup, hold at SS, TT and FF in func
+  and shift, and the port skew of both clocks at every corner
+- setup at global route after repair within the plan's goal of -50 ps
+  (-7.8 ps on the run of e960847)
 - the flow from synthesis to GDS in one `make signoff`, with the hand-off
   views and their read-back check (a moved pin and scaled arcs are seen to
   fail it), the integration notes, and release 1.0
 
-Closed by the sign-off runs of 6473c0f and 78f1fc9, beyond the list
-above: hold in func at SS, TT and FF (+16.7, +11.0 and +2.6 ps on the run
-of 78f1fc9), the port skew of clk at every corner, and output setup
-(-51.4 ps to `scan_out[3]` on the run of 2ad924b, met once the ECO stage
-read the port budgets as sign-off does).
+Open, with the figures of the sign-off run of 2cf6a9c:
 
-Closed by the resumed sign-off run of 0417760: setup at TT and FF, and
-the clock-pin slew at TT (79.0 ps on 9 pins on the run of 78f1fc9, met
-since the tree stage splits wide leaves).
-
-Open, with the figures of the sign-off run of 0417760 resumed from its
-route stage (best routed figure where it differs):
-
-- setup at SS: -230.7 ps on 232 endpoints, TNS -11.8 ns (-412.3 ps on 236
-  on the run of 78f1fc9, -356.5 ps on 364 on that of 2ad924b; best routed
-  -184.1 ps on the run of 6473c0f before its ECO stage, -114.5 ps there
-  with Vt swaps); the sequencer's track queue in the south-east, launched
-  at 454.8 ps, through 19 gates to the L2 port's credits, captured at
-  402.6 ps, set by the wires of the ECO stage's new route (-34.0 ps on
-  estimates after its repair, -297.4 ps after the new route, -230.7 ps
-  after its Vt swaps) and by an RTL chain across the die (track queue
-  head, the landing's staging write, the swizzle converter's go, its beat
-  reserve, the credits, all in one cycle), which the landing register of
-  2986a33 cuts (+41.2 ps from the track queue at global route; -137.9 ps
-  on 592 endpoints on its routed block before the ECO stage, against
-  -175.8 ps on 1,110); the sizing round of b92469e took the run's ECO
-  database to -175.6 ps on 48 endpoints, 2.09 ns in all, in sign-off's
-  slack check (trial Q), the same path still the worst;
-- hold in shift: -21.8, -12.0 and -13.4 ps at SS, TT and FF, from
-  `scan_en` to the scan-enable pins of `u_axi_reset.reset_out_n` and the
-  pass registers; the ECO stage repairs them before its new route, which
-  moves them again. The hold rounds of 1e0a837 met them on that run's
-  database (trial H, sign-off slack check), not yet in a sign-off run;
-- slew and capacitance: 2,181 and 36 pins at SS (4,667 and 186 on the
-  routed block before the ECO stage); clk skew 180.4 ps at SS and a
-  clock-tree slew of 272.8 ps at the input of staging bank 0's read clock
-  gate (`make check-targets`; the SDC sets no tree slew limit, so these
-  are reported, not judged);
-- placed cells: 96,454 against the plan's budget of 95,000;
-- setup at global route: -63.1 ps after repair on the platform's layer
-  values, -135.4 ps on the values fitted to the extraction, against the
-  goal of -50 ps;
-- the ECO stage's new route of the landing register's content, which does
-  not converge (28 markers; 70 in one square at the mouth of the channel
-  between the staging SRAMs of bank 1 when capped at 20 iterations); with
-  the mouth keep-outs of e960847 it ended at 47 markers, 14 of them still
-  at the top of S2, and setup read -1,406.4 ps after it, so HEAD's RTL has
-  no routed sign-off figure;
-- the ECO stage's full re-route, which undoes its setup repair: the same
-  repair run a second time on that route's own extraction reaches
-  -30.2 ps on estimates (trial E3), but neither that trial's route of the
-  changed nets among the kept wires nor the kept-wire route of trial G2e
-  has given a clean routed block (runs, Constraints on parasitics and a
-  second ECO round).
+- setup at SS: -14.6 ps on 7 endpoints, TNS -72.2 ps. The launching
+  plane register is clocked at 551.1 ps on the plane's gated clock and
+  the capturing register at 411.5 ps; all the path's logic cells are
+  SLVT, and the sizing rounds left it. Listed pending;
+- clock-pin slew at TT: 112.6 ps on 29 pins against 60 ps, on the read
+  registers of staging bank 1, half 0. Their leaf nets run about 70 um up channel C1 on M3,
+  because the global router keeps only non-leaf clock nets on the clock
+  layers (Known weaknesses). Listed pending;
+- slew and capacitance: 4,567, 1,563 and 862 slew misses and 202, 203
+  and 209 capacitance misses at SS, TT and FF (4,754 slew misses at SS on
+  the routed block before the ECO stage). The misses sit on long nets
+  from the channels to the logic north of the row, which the ECO stage
+  cannot buffer on the routed block's wires (Known weaknesses); listed
+  pending;
+- placed cells: 95,849 (87,592 at synthesis) against the plan's budget of
+  95,000; listed pending.
+- hold left for the top: the plan keeps 5 ps of hold inside the block for
+  flat timing at the top; the hold rounds mend endpoints under 3 ps only,
+  and the run of 2cf6a9c ends at +3.1 ps at FF.
 
 RTL freeze: the RTL is frozen at commit 5a46687, the read engine fix. At 48%
 starting utilization its scan netlist gave a core of 253.044 x 168.750 um
 (die 257.364 x 173.070 um, 1.5:1, long edges north and south). The floorplan
 holds that outline as fixed, and the sign-off configuration holds it as
 goals. Any later RTL change needs a reason from a report, a review or a
-failing test, written in its commit. One has been made since: the landing
-register, which registers the landing of L2 read returns so that the
-converters' busy inputs are flops, for the setup paths from the track
-queue to the L2 port's credits (runs, Landing register; review rows R18
-to R20). At global route the track queue's worst path went from -31.4 ps
-to +41.2 ps; the change adds 385 cells. It has not been through a
-sign-off run.
+failing test, written in its commit. Two have been made since. The landing
+register registers the landing of L2 read returns, so that the converters'
+busy inputs are flops, for the setup paths from the track queue to the L2
+port's credits (runs, Landing register; review rows R18 to R20). The
+core-reset mend keeps intake closed after a core reset until a
+surface-table load (review rows R21 to R24). The sign-off runs of 088cd77
+and 2cf6a9c hold both.
 
-Figures come from five runs. The first full pass ran the stage scripts of
-7bdab58 to GDS and `make signoff` (runs, First full pass to GDS and
-sign-off). The release run ran fbb9422 from a clean checkout (runs,
-Release run), and the sign-off run of 6473c0f did the same (runs,
-Sign-off run with the clock routed first). The sign-off run of 78f1fc9,
-whose flow is HEAD's but for 0417760, ran from the ECO stage on in a copy of that run's
-build folder (runs, Vt swap after routing). The sign-off run of 0417760
-from a clean checkout died in its route stage and was resumed from there
-in its own checkout and build folder with the route stage of 48fcabb
-(runs, Constraints on parasitics and a second ECO round); HEAD differs
-from it by the clock-cell lock of da4115c, the hold rounds of 1e0a837,
-the landing register of 2986a33 and the sizing round of b92469e. Their
-columns hold the
-sign-off command's figures, or the named own script's. The
-figures of the sign-off run of 537c2bd are in its record (runs, Sign-off
-run with the clock wires kept).
+The table gives the sign-off command's figures, or the named own script's,
+for four runs: the release run of fbb9422 from a clean checkout (runs,
+Release run), the sign-off run of 0417760 resumed from its route stage
+(runs, Constraints on parasitics and a second ECO round), and the runs of
+088cd77 and 2cf6a9c from the ECO stage on (runs, Routed block kept in the
+ECO stage). Earlier runs' figures are in runs/README.rst and their
+records.
 
-| Target | Limit | First full pass (7bdab58) | Release run (fbb9422) | Sign-off run (6473c0f) | Sign-off run (78f1fc9, from the ECO stage) | Sign-off run (0417760, resumed from the route stage) |
-|---|---|---|---|---|---|---|
-| setup at SS, 5% OCV | 0 ps | -455.7 ps, 2,706 endpoints | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair | -356.2 ps, 1,005 endpoints; -184.1 ps before the ECO stage; -63.1 ps at global route after repair (-135.4 ps on fitted layer values) | -412.3 ps, 236 endpoints, TNS -31.0 ns; -184.1 ps before the ECO stage (-114.5 ps there with Vt swaps, trial) | -230.7 ps, 232 endpoints, TNS -11.8 ns; -175.8 ps before the ECO stage; -60.2 ps at global route after repair |
-| setup at TT and FF | 0 ps | -197.7 ps and -58.9 ps | -106.8 ps (7 endpoints) and +30.9 ps | -66.2 ps (4 endpoints) and met | -128.7 ps (8 endpoints) and met | met and met |
-| output setup at SS | 0 ps | met | -77.1 ps on 32 outputs | -71.4 ps on 2 outputs | met | met |
-| hold at SS, TT and FF | 0 ps | -38.0, -56.8 and -73.7 ps (func and shift) | -132.0, -139.3 and -144.0 ps (func and shift) | func: met at all three (+14.0, +11.1, +1.6 ps); shift: -22.2, -10.6 and -8.7 ps | func: met at all three (+16.7, +11.0, +2.6 ps); shift: -24.7, -14.0 and -10.2 ps | func: met at all three (+14.2 and +2.6 ps at SS and FF, final stage); shift: -21.8, -12.0 and -13.4 ps |
-| port skew at port registers | 50 ps | 96 to 97 ps on 2 staging read registers | 204 ps at SS on 43 registers | met at every corner | met at every corner | met at every corner |
-| clock-pin slew at TT | 60 ps | 386.7 ps on 214 pins | 95.2 ps on 10 pins | 81.4 ps on 9 pins | 79.0 ps on 9 pins | met |
-| slew and capacitance | Liberty | 1,441 slew and 3 capacitance misses at SS | 2,149 slew and 33 capacitance misses at SS | 2,221 slew and 34 capacitance misses at SS | 2,173 slew and 36 capacitance misses at SS | 2,181 slew and 36 capacitance misses at SS |
-| nets over a macro | none | 1,586, routed 1.58 times their half-perimeter | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) |
-| hold cells | plan budget 2,000 | 7,591 | 2,343 after the tree, 902 more in the ECO stage | 2,343 after the tree, 198 more in the ECO stage | 2,343 after the tree, 201 more in the ECO stage | 2,335 after the tree, 246 more in the ECO stage |
-| expand throughput | 8 cycles a tile | 8.000, bench `workload` | 8 | 8 | 8 | 8 |
-| texture throughput | 10 cycles a tile | 10.000, bench `workload` | 10 | 10 | 10 | 10 |
-| re-fit iteration | 10 + 8/LANES = 14 | 13, bench `refit` | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) | 13 | 13 | 13 |
-| placed cells | about 50,000; plan budget 95,000 | 106,495 (88,153 at synthesis) | 97,158 (86,819 at synthesis), `make check-targets` | 96,384 (86,819 at synthesis) against the plan's 95,000, `make check-targets` | 96,386 against the plan's 95,000; the swaps add none | 96,454 against the plan's 95,000 (86,819 at synthesis) |
-| SLVT share | at most 28% | 2.60% | 4.67%, `make check-targets` | 4.13%, `make check-targets` | 6.89%, `make check-targets` | 6.14%, `make check-targets` |
-| starting utilization | 48% | 48.00% | 48.06% | 48.06% | 48.06% | 48.06% |
-| outline | 1.5:1, long edges N and S | core 253.044 x 168.750 um, die 257.364 x 173.070 um | the same | the same | the same | the same |
-| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +101.4 ps in, +190.4 ps out | 536 of 536 in the band, +89.5 ps in, +319.9 ps out | 536 of 536 in the band, +127.4 ps in, +282.9 ps out | 536 of 536 in the band, +129.1 ps in, +282.1 ps out | 536 of 536 in the band, +163.5 ps in, +242.8 ps out |
-| exceptions on register-file paths | none | none | none | none | none | none |
-| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only |
-| routing | no marker | 1 marker (M4 spacing at the plane store) | 0 markers | 0 markers | 0 markers | 0 markers |
-| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 54,857 stock markers, LVS clean | DRC clean beyond the 64,352 stock markers, LVS clean | DRC clean beyond the 59,775 stock markers of the windows run, LVS clean | DRC clean beyond the 59,545 stock markers of the windows run, LVS clean | DRC clean beyond the 59,945 stock markers of the windows run, LVS clean |
-| static IR drop | 3% a rail | 1.34% (9.4 mV) at 64.7 mW | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW | 1.22% (8.5 mV, VSS) and 0.83% (VDD) at 62.6 mW | 1.21% (8.4 mV, VSS) and 0.81% (VDD) at 62.9 mW | 1.19% (8.3 mV, VSS) and 0.80% (VDD) at 62.8 mW |
-| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7% (one proved equivalent), 90% | 96.7%, 90% | 96.7%, 90% | 96.7%, 90% |
-| netlist against RTL (`rtl`) | proved | 12,543 registers differ | proved equal | proved equal | proved equal | proved equal |
-| scan shift, every chain | passes | 7 of 8 chains; chain 3 ends on a first stage | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains |
-| no control output unknown after reset | none | none | none (`make xcheck`) | none (`make xcheck`) | none (`make xcheck`) | none (`make xcheck`) |
+| Target | Limit | Release run (fbb9422) | Sign-off run (0417760, resumed from the route stage) | Sign-off run (088cd77, from the ECO stage) | Sign-off run (2cf6a9c, from the ECO stage) |
+| --- | --- | --- | --- | --- | --- |
+| setup at SS, 5% OCV | 0 ps | -364.1 ps, 742 endpoints; -236.4 ps before the ECO stage; -164.7 ps at global route after repair | -230.7 ps, 232 endpoints, TNS -11.8 ns; -175.8 ps before the ECO stage; -60.2 ps at global route after repair | -14.6 ps, 10 endpoints, TNS -79.0 ps; -167.8 ps before the ECO stage; -7.8 ps at global route after repair (run of e960847) | -14.6 ps, 7 endpoints, TNS -72.2 ps; -167.8 ps before the ECO stage; -7.8 ps at global route after repair (run of e960847) |
+| setup at TT and FF | 0 ps | -106.8 ps (7 endpoints) and +30.9 ps | met and met | met (+126.3 ps) and met (+170.2 ps) | met (+126.2 ps) and met (+171.3 ps) |
+| output setup at SS | 0 ps | -77.1 ps on 32 outputs | met | met (+2.1 ps) | met (+2.0 ps) |
+| hold at SS, TT and FF | 0 ps | -132.0, -139.3 and -144.0 ps (func and shift) | func: met at all three (+14.2 and +2.6 ps at SS and FF, final stage); shift: -21.8, -12.0 and -13.4 ps | func and shift: +20.8 and +8.8 ps at SS and TT, -0.6 ps at FF on 3 endpoints | func and shift: met at all three (+20.8, +10.1 and +3.1 ps) |
+| port skew at port registers | 50 ps | 204 ps at SS on 43 registers | met at every corner | met at every corner (45.1 ps at SS) | met at every corner (45.0 ps at SS) |
+| clock-pin slew at TT | 60 ps | 95.2 ps on 10 pins | met | 112.6 ps on 29 pins (staging bank 1 read registers) | 112.6 ps on 29 pins (staging bank 1 read registers) |
+| slew and capacitance | Liberty | 2,149 slew and 33 capacitance misses at SS | 2,181 slew and 36 capacitance misses at SS | 4,570 slew and 202 capacitance misses at SS | 4,567 slew and 202 capacitance misses at SS |
+| nets over a macro | none | none at global route and final (`make macro-crossings`) | none at global route and final (`make macro-crossings`) | none at final (`make macro-crossings`) | none at final (`make macro-crossings`) |
+| hold cells | plan budget 2,000 | 2,343 after the tree, 902 more in the ECO stage | 2,335 after the tree, 246 more in the ECO stage | 2,359 delay cells in the final netlist, none added in the ECO stage | 2,376 delay cells in the final netlist, 17 of them added in the ECO stage |
+| expand throughput | 8 cycles a tile | 8 | 8 | 8 | 8 |
+| texture throughput | 10 cycles a tile | 10 | 10 | 10 | 10 |
+| re-fit iteration | 10 + 8/LANES = 14 | 13; 11 at LANES 4, 10 at LANES 8 (`make lanes`) | 13 | 13 | 13 |
+| placed cells | about 50,000; plan budget 95,000 | 97,158 (86,819 at synthesis), `make check-targets` | 96,454 against the plan's 95,000 (86,819 at synthesis) | 95,832 against the plan's 95,000 (87,592 at synthesis) | 95,849 against the plan's 95,000 (87,592 at synthesis) |
+| SLVT share | at most 28% | 4.67%, `make check-targets` | 6.14%, `make check-targets` | 6.50%, `make check-targets` | 6.50%, `make check-targets` |
+| starting utilization | 48% | 48.06% | 48.06% | 48.42% | 48.42% |
+| outline | 1.5:1, long edges N and S | the same | the same | the same | the same |
+| pass-through stage | one cycle, registers in the band | 536 of 536 in the band, +89.5 ps in, +319.9 ps out | 536 of 536 in the band, +163.5 ps in, +242.8 ps out | 536 of 536 in the band, +177.1 ps in, +197.6 ps out | 536 of 536 in the band, +177.2 ps in, +197.5 ps out |
+| exceptions on register-file paths | none | none | none | none | none |
+| routing layers | signals M2 to M7, M8 and M9 power | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only | signals on M2 to M7 only |
+| routing | no marker | 0 markers | 0 markers | 0 markers | 0 markers |
+| DRC and LVS | no class of error beyond a stock block's | DRC clean beyond the 64,352 stock markers, LVS clean | DRC clean beyond the 59,945 stock markers of the windows run, LVS clean | DRC clean beyond the 62,199 stock markers of the windows run, LVS clean | DRC clean beyond the 62,203 stock markers of the windows run, LVS clean |
+| static IR drop | 3% a rail | 1.77% (12.4 mV, VSS) and 0.81% (VDD) at 62.8 mW | 1.19% (8.3 mV, VSS) and 0.80% (VDD) at 62.8 mW | 1.02% (7.1 mV, VDD) and 0.87% (VSS) at 63.7 mW | 1.02% (7.1 mV, VDD) and 0.87% (VSS) at 63.7 mW |
+| RTL line and branch coverage | 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% (one proved equivalent), 90% | 96.7%, 90% | 96.7%, 95% | 96.7%, 95% |
+| netlist against RTL (`rtl`) | proved | proved equal | proved equal | proved equal | proved equal |
+| scan shift, every chain | passes | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains | 8 of 8 chains |
+| no control output unknown after reset | none | none (`make xcheck`) | none (`make xcheck`) | none (`make xcheck`) | none (`make xcheck`) |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -400,15 +225,13 @@ threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
 100 s.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs
-`signoff run signoff/depth_convert.toml` beside the own scripts: 2 h 59 min
-at 8 threads on the release run (synthesis to a routed database 81 minutes,
-the ECO stage 65 minutes, the final stage, GDS and sign-off 33 minutes),
-3 h 13 min on the sign-off run of 537c2bd, 4 h 38 min on that of 6473c0f
-(synthesis to global route 41 minutes, the route stage 125 minutes, of
-which the detailed router's last 32 iterations held 8 to 10 markers, the
-ECO stage 77 minutes, the rest 35 minutes), and 1 h 52 min for the
-sign-off run of 2ad924b from the ECO stage on (the ECO stage with its Vt
-swaps 78 minutes), 2 h 23 min for that of 78f1fc9, about 21 GB at its peak in detailed routing. The own scripts are `make
+`signoff run signoff/depth_convert.toml` beside the own scripts. From an
+empty build folder it took 2 h 59 min at 8 threads on the release run; the
+run of e960847 reached the end of its route stage in 1 h 48 min (synthesis
+to global route 54 minutes, the route stage 55 minutes). From the ECO stage
+on, the run of 088cd77 took 57 minutes: the ECO stage 30, the final stage
+and GDS 4, the own scripts and sign-off 23. Detailed routing peaks at about
+21 GB. The own scripts are `make
 scan-sim` (every chain shifted in Verilator on the final netlist), `make
 xcheck` (no control output unknown after reset, in Icarus), `make
 check-targets` (SLVT share, utilization and outline, placed cells, pass
@@ -431,13 +254,16 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
 ## Known weaknesses
 
 - The ECO stage's sizing and hold rounds route the changed nets among the
-  kept wires, and the router stops with DRT-1231 on scan-enable pins that
-  the round did not touch. Each retry makes the round again from its
+  kept wires. The router can stop with DRT-1231 on a pin that the round did
+  not touch, on a scan-enable pin for example. Each retry makes the round again from its
   start with those pins' nets routed anew (10 to 15 minutes an attempt);
   after four attempts the stage fails. Each attempt appends its section
   to the stage's change report, so a retried round is listed more than
-  once there. The sizing round adds no buffer (RSZ-0074 on the saved
-  guides), so a path that needs one keeps its miss.
+  once there. The sizing rounds add no buffer (RSZ-0074 on the saved
+  guides), so a path that needs one keeps its miss. The hold rounds time a
+  delay cell only on the next round's extraction, and TT is not timed in
+  the flow: the scan-enable margin of 10 ps covered TT on trial H (runs,
+  Hold from scan_en after the route), and the endpoint margin is 3 ps.
 
 - The design is about twice the requirements' estimate of 50,000 cells
   (86,819 cells at synthesis at LANES 2, the minimum, by the sign-off count); lanes, the sequencer and the
@@ -457,44 +283,33 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   50 um more than their half-perimeter. Splitting such nets by zone with
   buffers on the row top did not reduce the slew misses at global route
   (runs, Nets between the zones).
-- The ECO stage repairs on the routed block's extraction and then routes
-  the whole block again from the start, about 65 minutes and 21 GB at 8
-  threads. Routing only the changed nets among the kept wires did not
-  converge on the fourth pass (runs, Fourth full pass). In the release run
-  the clock nets were routed again too, and the new route runs differently
-  from the one the repair was made on: setup fell from -45.3 ps on
-  estimates to -364.1 ps and hold from +5.0 ps to -144.0 ps after it, while
-  slew misses halved (runs, Release run). With the clock wires kept, as the
-  stage now does, the same repair came out at -288.6 ps of setup and
-  -13.9 ps of hold (trial C, and the sign-off run of 537c2bd figure for
-  figure), and with the clock routed first the stage's hold repair now
-holds (+2.7 ps at FF on the sign-off run of 6473c0f); setup still falls
-because the signal route differs, from -52.2 ps on estimates to -356.2
-ps on that run. Keeping the
-  unchanged signal wires as well stopped the detailed router in its second
-  iteration with DRT-1231, a pin of a kept net without an access point
-  (runs, Sign-off run with the clock wires kept, trial D). Keeping the
-  unchanged nets' saved guides failed in two other ways: a global route of
-  the changed nets around the kept wires sent them on detours, and one
-  that routed them as if alone left a detailed route that did not converge
-  (runs, ECO route in the kept guides). With the wires of the unchanged
-  nets kept and the changed nets routed as if alone, the detailed route
-  converged like the full one but stopped with DRT-1231 in each of four
-  attempts, on pins of kept nets that it had ripped up, scan pins and
-  others, and with six access points a pin it did not stop but stood at
-  24 markers (runs, Vt swap after routing, trial G2). What the stage can
-  repair without touching a wire, it repairs after its new route: every
-  LVT logic cell on a failing path takes its SLVT twin, which took the
-  failing SS endpoints from 1,008 to 365 on the sign-off run of 2ad924b
-  but leaves the worst path, which its wires set: the new route of the
-  run of 78f1fc9 made that path 56 ps slower than the run of 2ad924b's. Most of its
-  added cells are slew buffers (1,193 of 1,391 on the sign-off run of
-  6473c0f), because slew is repaired on placement estimates before global
-  routing, and those underestimate the routed wire of the long nets: on
-  the fourth pass 12 slew misses on estimates became 4,936 on extraction,
-  mostly nets of 60 to 150 um driven by x1 flops and buffers. Repairing
-  them on the global-route estimate instead gave routes that the detailed
-  router could not keep (runs, Estimates fitted to the extraction).
+- The ECO stage keeps the routed block's wires and repairs only by Vt
+  swaps, sizing and delay cells for hold, so a slew or capacitance miss
+  that needs a repeater stays. On the run of 088cd77, 4,570 pins missed
+  the slew limit at SS, up to 1.5 ns. They sit on long nets from the
+  channels to the logic north of the macro row: repair buffers driving
+  500 um of wire, and x1 scan flops of staging bank 1 in channel C1 driving
+  loads 90 um north over M2 and M3 (runs, Routed block kept in the ECO
+  stage). Slew is repaired on placement estimates before global routing,
+  and those underestimate the routed wire of these nets. Repair with
+  buffers and a new route of every signal net (`ECO_REROUTE=1`) undid its
+  own repair on every run that used it, because the new wires differ from
+  those the repair was timed on. On the run of e960847 that global route
+  overflowed on 657 tracks, against 4 at the global-route stage. The
+  detailed route ended at 47 markers, and SS setup was -1,406.4 ps. Routing
+  only the changed nets among the kept wires either stopped with DRT-1231
+  or sent the changed nets on detours (runs, Sign-off run with the clock
+  wires kept, trial D; ECO route in the kept guides; Vt swap after routing,
+  trial G2).
+- The global router keeps a clock net on the clock layers (M4 to M7) only
+  if the net drives no register, so leaf nets take the signal layers. The
+  leaves of staging bank 1's read clock run about 70 um up channel C1 on
+  M3, and clock-pin slew at TT reaches 112.6 ps on 29 read registers
+  against 60 ps. A trial rerouted those leaves on the routed block with the
+  signal layers set to M4 to M7 for an incremental global route
+  (`runs/trials/eco_clock_leaves.diff`). The global route left their guides
+  on M1 to M3, the detailed route put them back on M2 and M3, and the slew
+  stayed at 115.5 ps at SS (runs, Routed block kept in the ECO stage).
 - Up to 78f1fc9, the tree, global-route and final stages and
   `check-targets` read the SDC before their parasitics, so the port
   budgets of the core clock counted from a register that sign-off would
@@ -510,13 +325,6 @@ ps on that run. Keeping the
   slew limit on the sign-off run of 78f1fc9, not from a derivation of
   slew against span; on the resumed sign-off run of 0417760 the clock-pin
   slew at TT was met.
-- The ECO stage's hold rounds keep every other wire, and the detailed
-  router can then find no access point on a pin of a net that the round
-  did not touch (DRT-1231, on `g_lane[1].u_lane.partial_carry[95]/SE` in
-  trial H). The round is made again with that net's wires removed, up to
-  four times, and the stage stops with an error after that. The rounds
-  time the delay cell only on the next round's extraction, and TT is not
-  timed in the flow; the 10 ps margin at SS and FF covers it on trial H.
 - A setup repair on the routed block that keeps the other wires (trial S)
   stopped in repair_timing with RSZ-0074 when the saved guides were
   loaded, and with a segmentation fault when they were not (runs, Hold
@@ -524,15 +332,13 @@ ps on that run. Keeping the
   slew misses (2,260 to 1,107) and routed to six markers, but the new
   wires of a few changed nets, one repair buffer driving 127 fF, took SS
   setup to -1,111.9 ps (runs, Slew repair on the routed block).
-- The route stage ends with markers that its own iterations do not clear
-  (8 on the run of 6473c0f: two nets, each joining cells at y 82 um in
-  channel C0 to cells in channel C1, 4 um below the macro row's top edge,
-  were routed straight along M4 over the staging SRAMs S1 and S2 instead
-  of around their north edge; 34 after 60 iterations on the run of
-  0417760). Since 48fcabb it stops after 20 iterations (40 markers on the
-  run of 0417760), so the ECO stage's extraction includes the wires of a
-  route with markers; the ECO stage's full new route clears them, which
-  is one reason it routes every signal net again.
+- The route stage can end with markers that its own iterations do not
+  clear (8 on the run of 6473c0f, on two nets routed straight along M4
+  over the staging SRAMs S1 and S2; 34 after 60 iterations on the run of
+  0417760). It stops after 20 iterations, and the ECO stage keeps its
+  wires, so a marker left there reaches the final layout and fails
+  sign-off's routing check. On the run of e960847 it ended at zero markers
+  after 6 iterations.
 - The lanes' longest paths (a partial round to the result match) move
   from run to run with placement, which is driven by routability alone: at
   global route after repair they stood at -60.2 ps on the run of 0417760,
