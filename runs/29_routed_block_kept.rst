@@ -32,15 +32,15 @@ The databases of the run of e960847 were read with
   database in a fresh session, 4 threads, skipped the clock nets, but still
   ended with 657 overflowed tracks. So the session is not the cause. The
   overflow comes from the repaired netlist and placement: 1,029 new cells,
-  many in the channels (58 in the 20 x 10 um bin at x 40, y 80 um).
+  many in the channels (58 in the bin at x 40 to 60, y 80 to 90 um).
 
-The route stage's wires are not clean in timing either. 4,963 pins miss
-the slew limit on its extraction, up to 1.5 ns. The worst nets are long
+The route stage's wires are not clean in timing either. 4,754 pins miss
+the slew limit on its extraction at SS, up to 1.5 ns. The worst nets are long
 nets from the channels to the logic north of the row. One is ``net2308``:
 a BUFx12f at x 37.5 um drives 3 pins along y 67 um to x 131 um over 513 um
 of wire. Others are the read registers of staging bank 1: x1 scan flops in
-channel C1 at y 11 to 31 um drive loads at y 118 to 122 um, over 160 to
-376 um of wire, most of it on M2 and M3.
+channel C1 at y 11 to 31 um drive loads at y 118 to 122 um, over 340 to
+380 um of wire on M2 to M5.
 
 Change (088cd77)
 ----------------

@@ -254,9 +254,10 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
 ## Known weaknesses
 
 - The ECO stage's sizing and hold rounds route the changed nets among the
-  kept wires. The router can stop with DRT-1231 on a pin that the round did
-  not touch, on a scan-enable pin for example. Each retry makes the round again from its
-  start with those pins' nets routed anew (10 to 15 minutes an attempt);
+  kept wires. The router can stop with DRT-1231 on a pin that the round
+  did not touch, on a scan-enable pin for example. Each retry makes the
+  round again from its start with those pins' nets routed anew (10 to 15
+  minutes an attempt);
   after four attempts the stage fails. Each attempt appends its section
   to the stage's change report, so a retried round is listed more than
   once there. The sizing rounds add no buffer (RSZ-0074 on the saved
@@ -289,9 +290,9 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   the slew limit at SS, up to 1.5 ns. They sit on long nets from the
   channels to the logic north of the macro row: repair buffers driving
   500 um of wire, and x1 scan flops of staging bank 1 in channel C1 driving
-  loads 90 um north over M2 and M3 (runs, Routed block kept in the ECO
-  stage). Slew is repaired on placement estimates before global routing,
-  and those underestimate the routed wire of these nets. Repair with
+  loads about 90 um north over 340 to 380 um of wire (runs, Routed block
+  kept in the ECO stage). Slew is repaired on placement estimates before
+  global routing, and those underestimate the routed wire of these nets. Repair with
   buffers and a new route of every signal net (`ECO_REROUTE=1`) undid its
   own repair on every run that used it, because the new wires differ from
   those the repair was timed on. On the run of e960847 that global route
@@ -324,7 +325,9 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   60 um) takes its limits from the one leaf that missed the clock-pin
   slew limit on the sign-off run of 78f1fc9, not from a derivation of
   slew against span; on the resumed sign-off run of 0417760 the clock-pin
-  slew at TT was met.
+  slew at TT was met. On the sign-off runs of 088cd77 and
+  2cf6a9c it failed again, on the leaves of staging bank 1's read clock
+  (above).
 - A setup repair on the routed block that keeps the other wires (trial S)
   stopped in repair_timing with RSZ-0074 when the saved guides were
   loaded, and with a segmentation fault when they were not (runs, Hold
