@@ -14,9 +14,9 @@ if {![info exists ::env(ECO_STEP)]} {
   proc eco_step {step {round 0}} {
     exec env ECO_STEP=$step ECO_ROUND=$round openroad -no_init -exit -threads $::threads [info script] >@ stdout 2>@ stderr
   }
-  # The stage works on the routed block's own wires: Vt swaps, a sizing
-  # round and the scan-enable hold rounds, each of which keeps every wire
-  # or routes only the few nets that it changed. The repair with new
+  # The stage works on the routed block's own wires: Vt swaps, up to
+  # three sizing rounds and the hold rounds, each of which keeps every
+  # wire or routes only the few nets that it changed. The repair with new
   # buffers and the new route of every signal net (steps repair, route
   # and extract) run only with ECO_REROUTE=1. On the sign-off run of
   # e960847 they took the block from SS setup -167.8 ps on 854 endpoints
@@ -450,8 +450,8 @@ if {$step eq "extract"} {
 
 # VT SWAP ON THE ROUTED BLOCK
 # Setup is repaired on the extraction of the routed block (of the new
-# route with ECO_REROUTE=1), by swaps alone. Every LVT logic cell on a failing SS path
-# takes its SLVT twin, whose outline and pins are the LVT cell's, so each
+# route with ECO_REROUTE=1), by swaps alone. Every LVT logic cell on a
+# failing SS path takes its SLVT twin, whose outline and pins are the LVT cell's, so each
 # wire stays as routed and the extraction still holds. On the databases of
 # the sign-off run of 6473c0f, 2,031 swaps took the ECO stage's route from
 # 1,008 failing SS endpoints to 365 and left hold as it was. The flops at
@@ -554,10 +554,10 @@ if {$step eq "swap"} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths.after.rpt
 }
 
-# SETUP ROUND ON THE ROUTED BLOCK
-# The new route moves the failing paths, and the Vt swaps do not reach
-# every one. This round sizes cells up, and swaps the Vt of those that the
-# swap step left, on the routed block's own extraction; the nets on a
+# SETUP ROUNDS ON THE ROUTED BLOCK
+# The Vt swaps do not reach every failing path. Each round sizes cells
+# up, and swaps the Vt of those that the swap step left, on the routed
+# block's own extraction; the nets on a
 # resized cell's pins lose their wires and are routed again among the kept
 # ones. It adds no buffer: a new net would be estimated from the saved
 # guides, which do not reach every pin of every net (RSZ-0074 on trial S),
@@ -643,10 +643,9 @@ if {$step eq "size_extract"} {
   extract $out/$design.sized.spef
 }
 
-# HOLD FROM SCAN_EN AFTER THE ROUTE
-# The repair step mends hold with scan_en free before the new route, and
-# the new route moves the short paths from the scan_en port buffer to the
-# scan-enable pins again: on the run of 0417760 resumed from its route
+# HOLD ON THE ROUTED BLOCK
+# The routes move the short paths from the scan_en port buffer to the
+# scan-enable pins: on the run of 0417760 resumed from its route
 # stage, sign-off read -21.8, -12.0 and -13.4 ps of shift hold at SS, TT
 # and FF on 17, 6 and 12 such pins (u_axi_reset.reset_out_n/SE and pass
 # registers, all on the port buffer's own net). Each round times the routed

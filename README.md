@@ -35,9 +35,10 @@ kept them, and make ran the ECO stage and everything after it. The run is
 therefore not one from an empty build folder. Its synthesis, floorplan,
 placement, tree and routes are those of the run of e960847 (runs, Mouth
 keep-outs and the core-reset mend), which ran from an empty build folder.
-HEAD differs from 2cf6a9c in comments of flow/route.tcl and
+HEAD differs from 2cf6a9c in comments of flow/route.tcl, flow/eco.tcl and
 flow/global_route.tcl, which make would take as a change of those
-stages, and in the README and runs/. The RTL is HEAD's: it holds the
+stages, and in the README, the plan, runs/ and the pending list, which is
+renewed from the run. The RTL is HEAD's: it holds the
 core-reset mend (9698b5d) and the landing register (2986a33). The
 floorplan holds the mouth keep-outs (e960847).
 
