@@ -720,7 +720,7 @@ keeps a setup margin, so that a hold cell does not undo setup:
   extraction;
 * then hold in rounds on each new extraction: while a scan-enable pin has
   less than 10 ps of hold at SS or FF with ``scan_en`` free, one delay
-  cell goes between the ``scan_en`` port and its buffer, sized for the
+  cell goes between the ``scan_en`` port and its loads, sized for the
   worst pin; a delay at the port moves the whole scan-enable tree while
   only the two nets at the port are routed again. Shift gives ``scan_en``
   4 ns of its 10 ns period, and func holds it at 0. Each func endpoint

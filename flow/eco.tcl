@@ -22,7 +22,7 @@ if {![info exists ::env(ECO_STEP)]} {
   # e960847 they took the block from SS setup -167.8 ps on 854 endpoints
   # to -18.7 ps on 4 on estimates, with 1,029 new cells, and the new route
   # then ended at 47 markers after two hours and read -1,406.4 ps: its
-  # global route overflowed on 657 tracks (4 on the global-route stage's
+  # global route overflowed on 636 tracks (4 on the global-route stage's
   # own), over the SRAM row and at the top of the second channel, and the
   # detailed router sent nets there on detours (534 um of wire for a net
   # of 45 um half-perimeter; runs, Routed block kept in the ECO stage).

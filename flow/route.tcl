@@ -21,7 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # run of 0417760 it stood at 40 markers after 20 iterations and at 30 to 45
 # after each of the next 40, some of which ran on one thread for up to 32
 # minutes (more than 3 h 27 min in all, and still not finished). On the run
-# of e960847 it ended at zero markers after 6 iterations.
+# of e960847 it ended at zero markers after 12 iterations.
 detailed_route \
     -droute_end_iter 20 \
     -output_drc $reports/drc.rpt \

@@ -21,17 +21,17 @@ The databases of the run of e960847 were read with
 - Net ``net2545`` (``wire2545``, 4 pins in a box of 30 x 15 um) had 53 um
   of wire on the routed block and 534 um after the new route. It feeds
   ``_095223_``, whose output then took 1,185 ps.
-- The new route's global route ended with 657 overflowed tracks. The
+- The new route's global route ended with 636 overflowed tracks. The
   global-route stage ended with 4. The overflow lay over the SRAM row at
   y 30 to 50 um from x 40 to 120 um, and at the top of S2 and channel C1
-  (x 60 to 100, y 70 to 90 um). 493 of the overflowed cells had a capacity
-  of 0.
+  (x 60 to 100, y 70 to 90 um). 495 of the 613 congestion entries had a
+  capacity of 0.
 - The stage's global route runs in the session that also repairs. Its log
   shows ``Found 2069 clock nets``, where the global-route stage's signal
   step, in a fresh session, shows 0. A global route of the same repaired
   database in a fresh session, 4 threads, skipped the clock nets, but still
-  ended with 657 overflowed tracks. So the session is not the cause. The
-  overflow comes from the repaired netlist and placement: 1,029 new cells,
+  ended with 657 overflowed tracks, against 636. So the session is not the
+  cause. The overflow comes from the repaired netlist and placement: 1,029 new cells,
   many in the channels (58 in the bin at x 40 to 60, y 80 to 90 um).
 
 The route stage's wires are not clean in timing either. 4,754 pins miss
@@ -49,7 +49,8 @@ The ECO stage now works on the routed block's own wires. It runs the
 extraction, the Vt swaps, the sizing round and the hold rounds. The repair
 with new buffers and the new route of every signal net (steps ``repair``,
 ``route``, ``extract``) run only with ``ECO_REROUTE=1``. With the default,
-the route stage's marker report serves as the stage's own.
+the stage's marker report starts as the route stage's, and each routing
+round's report replaces it.
 
 Sign-off run of 088cd77
 -----------------------
@@ -60,7 +61,7 @@ run of e960847's folder without the ECO, final, view and sign-off folders.
 The stages from synthesis to route read the same sources, byte for byte,
 in e960847 and 088cd77, so make's content stamps kept them, and it ran
 the ECO stage and everything after it. Started 16:48, ended 17:45 UTC
-(57 min): ECO stage 30 min, final stage and GDS 4 min, own scripts and
+(57 min): ECO stage 30 min, final stage and GDS 3 min, own scripts and
 sign-off 23 min.
 
 .. list-table::
@@ -140,24 +141,24 @@ The same kind of run as that of 088cd77, in a clean clone of 2cf6a9c:
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``, its build folder a
 copy of the run of 088cd77's without the ECO, final, view and sign-off
 folders. Started 18:09, ended 20:02 UTC (1 h 53 min): ECO stage 83 min,
-final stage and GDS 4 min, own scripts and sign-off 27 min. The three
+final stage and GDS 3 min, own scripts and sign-off 27 min. The three
 sizing rounds and the hold round each ran a detailed route of the whole
 block, about 10 to 15 minutes each, whatever the number of nets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Step (each on its own extraction)
      - SS setup
      - FF hold
-   * - routed block (extraction), then 3,319 Vt swaps
+   * - routed block, then 3,319 Vt swaps
      - -167.8 ps on 854, then -27.1 ps on 25 endpoints
      - -0.7 ps, 3 endpoints
    * - sizing round 1: 134 cells resized, 15 moved, 92 nets routed again
-     - -14.6 ps, 7 endpoints, TNS -73.2 ps
+     - -14.6 ps, 10 endpoints, TNS -79.0 ps
      - -0.6 ps, 3 endpoints
    * - sizing round 2: 20 resized, 4 moved, 29 nets
-     - -14.6 ps, 7 endpoints, TNS -72.2 ps (on estimates)
+     - -14.6 ps, 7 endpoints, TNS -72.2 ps
      - -0.6 ps, 3 endpoints
    * - sizing round 3: 2 resized, 1 moved, 2 nets
      - -14.6 ps, 7 endpoints, TNS -72.2 ps
@@ -170,10 +171,11 @@ block, about 10 to 15 minutes each, whatever the number of nets.
      - (no change)
      - (no change)
 
-The sizing rounds after the first did not move the worst endpoint. Every
-failing path runs from ``g_lane[1].u_lane.g_plane[2].stored[8]`` through
-13 OR gates and four XNORs to ``partial_sum`` of the same lane. All its
-logic cells are SLVT. The launching flop is clocked at 551.1 ps, on the
+The sizing rounds after the first did not move the worst endpoint. The
+seven failing paths run from the lanes' plane registers to ``partial_sum``
+and ``partial_carry`` of the same lane, five of them from
+``g_lane[1].u_lane.g_plane[2].stored[8]``. The worst passes 20 gates, a
+chain of twelve OR gates first, and all its logic cells are SLVT. The launching flop is clocked at 551.1 ps, on the
 plane's gated clock, and the capturing flop at 411.5 ps. The 140 ps
 between them is the tree's, and neither sizing nor swaps change it
 (``runs/routed_block_kept_paths.txt``).

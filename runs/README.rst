@@ -758,7 +758,7 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - -79.0
      - FF -0.6 (3), func and shift
      - not run again (4 at the global-route stage)
-     - 0 markers (the route stage's); DRC clean beyond the stock markers
+     - 0 markers (the sizing round's route); DRC clean beyond the stock markers
      - 95,832 placed
      - Routed block kept in the ECO stage
    * - trial: the ECO stage's clock leaves routed again on M4 to M7

@@ -28,8 +28,8 @@ and capacitance, and the placed-cell budget.
 The last sign-off run is that of 2cf6a9c (runs, Routed block kept in the
 ECO stage). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a
 clean clone of 2cf6a9c with an empty HOME. Its build folder started as a
-copy of the run of e960847's folder, without that run's ECO, final, view
-and sign-off folders. The stages from synthesis to route read the same
+copy of the run of 088cd77's folder, itself a copy of the run of
+e960847's, without the ECO, final, view and sign-off folders. The stages from synthesis to route read the same
 sources, byte for byte, in e960847 and 2cf6a9c, so make's content stamps
 kept them, and make ran the ECO stage and everything after it. The run is
 therefore not one from an empty build folder. Its synthesis, floorplan,
@@ -47,9 +47,10 @@ slack, clocks; open: electrical** (runs/routed_block_kept_signoff.txt,
 paths in runs/routed_block_kept_paths.txt, layout
 runs/routed_block_kept.png):
 
-- slack: SS setup -14.6 ps on 7 of 38,869 endpoints, TNS -72.2 ps, from
-  `g_lane[1].u_lane.g_plane[2].stored[8]` through 13 OR gates and four
-  XNORs to `partial_sum` of the same lane. Hold is met at every corner in
+- slack: SS setup -14.6 ps on 7 of 38,869 endpoints, TNS -72.2 ps. The
+  worst path runs from `g_lane[1].u_lane.g_plane[2].stored[8]` through 20
+  gates, a chain of twelve OR gates first, to `partial_sum` of the same
+  lane. Hold is met at every corner in
   func and shift (+20.8, +10.1 and +3.1 ps at SS, TT and FF). The three
   pending rows of shift hold failed as stale, because nothing fails under
   them, and are removed;
@@ -229,9 +230,9 @@ threads. `make reset-sweep` runs `reset_load_core`, `reset_load_axi`,
 `signoff run signoff/depth_convert.toml` beside the own scripts. From an
 empty build folder it took 2 h 59 min at 8 threads on the release run; the
 run of e960847 reached the end of its route stage in 1 h 48 min (synthesis
-to global route 54 minutes, the route stage 55 minutes). From the ECO stage
+to global route 54 minutes, the route stage 54 minutes). From the ECO stage
 on, the run of 088cd77 took 57 minutes: the ECO stage 30, the final stage
-and GDS 4, the own scripts and sign-off 23. Detailed routing peaks at about
+and GDS 3, the own scripts and sign-off 23. Detailed routing peaks at about
 21 GB. The own scripts are `make
 scan-sim` (every chain shifted in Verilator on the final netlist), `make
 xcheck` (no control output unknown after reset, in Icarus), `make
@@ -297,7 +298,7 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   buffers and a new route of every signal net (`ECO_REROUTE=1`) undid its
   own repair on every run that used it, because the new wires differ from
   those the repair was timed on. On the run of e960847 that global route
-  overflowed on 657 tracks, against 4 at the global-route stage. The
+  overflowed on 636 tracks, against 4 at the global-route stage. The
   detailed route ended at 47 markers, and SS setup was -1,406.4 ps. Routing
   only the changed nets among the kept wires either stopped with DRT-1231
   or sent the changed nets on detours (runs, Sign-off run with the clock
@@ -342,7 +343,7 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   0417760). It stops after 20 iterations, and the ECO stage keeps its
   wires, so a marker left there reaches the final layout and fails
   sign-off's routing check. On the run of e960847 it ended at zero markers
-  after 6 iterations.
+  after 12 iterations.
 - The lanes' longest paths (a partial round to the result match) move
   from run to run with placement, which is driven by routability alone: at
   global route after repair they stood at -60.2 ps on the run of 0417760,
