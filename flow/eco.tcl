@@ -33,9 +33,8 @@ if {![info exists ::env(ECO_STEP)]} {
     set steps {before swap size hold}
     file copy -force $flow_dir/route/reports/drc.rpt $reports/drc.rpt
     set file [open $reports/eco_changes.rpt w]
-    puts $file "added instances 0"
-    puts $file "removed instances 0"
-    puts $file "repair step not run; the routed block keeps its wires (ECO_REROUTE unset)"
+    puts $file "repair step not run (ECO_REROUTE unset): the routed block keeps its wires"
+    puts $file "each round below lists the cells that it added, resized or moved"
     close $file
   }
   # ECO_FROM restarts the stage at a step whose inputs are on disk.

@@ -37,9 +37,11 @@ placement, tree and routes are those of the run of e960847 (runs, Mouth
 keep-outs and the core-reset mend), which ran from an empty build folder.
 HEAD differs from 2cf6a9c in comments of flow/route.tcl, flow/eco.tcl and
 flow/global_route.tcl, which make would take as a change of those
-stages, and in the README, the plan, runs/ and the pending list, which is
-renewed from the run. The RTL is HEAD's: it holds the
-core-reset mend (9698b5d) and the landing register (2986a33). The
+stages, in the first lines of the ECO stage's change report (2cf6a9c
+wrote "added instances 0" there, though its hold round added 17 delay
+cells, listed further down), and in the README, the plan, runs/ and the
+pending list, which is renewed from the run. The RTL is HEAD's: it holds
+the core-reset mend (9698b5d) and the landing register (2986a33). The
 floorplan holds the mouth keep-outs (e960847).
 
 It gave **SIGNOFF FAIL depth_convert (not signed off): 24 passed; failed:
