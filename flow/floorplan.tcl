@@ -118,6 +118,12 @@ foreach inst [$block getInsts] {
 # that corner for wires. The tap step cuts rows only around macros, so the
 # rows under each blockage are cut here, ahead of it, and get their
 # endcaps at the new ends.
+# The blockage is soft: the tree builder merges hard blockages that leave
+# no room for a buffer between them, and a hard keep-out that touches the
+# macros on both sides of a channel joins the whole macro row, channels
+# included, into one blockage, out of which the builder moves every tree
+# buffer of the channels. The builder skips soft blockages; no cell can
+# stand in the keep-out, since its rows are cut.
 set north_bottom [expr {$macro_top + 1.0}]
 set mouth_depth 4.0
 set mouth_rise 2.0
@@ -125,7 +131,8 @@ foreach span [list $c0 $c1] {
   lassign $span left right
   lassign [lmap value [list $left [expr {$core_y + $staging_height - $mouth_depth}] \
       $right [expr {$north_bottom + $mouth_rise}]] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  set keep_out [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $keep_out setSoft
   puts "Mouth keep-out at [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]"
 
   foreach row [$block getRows] {

@@ -196,7 +196,8 @@ MOUTH_DEPTH = 4.0
 
 
 def check_mouths(block, boxes):
-    blockages = [box_microns(block, blockage.getBBox()) for blockage in block.getBlockages()]
+    blockages = [box_microns(block, blockage.getBBox()) + (blockage.isSoft(),)
+                 for blockage in block.getBlockages()]
     for name, left, right in (("C0", boxes[0][2], boxes[1][0]), ("C1", boxes[2][2], boxes[3][0])):
         top = boxes[0][3]
         keep_out = [b for b in blockages if b[0] <= left + TOLERANCE and b[2] >= right - TOLERANCE
@@ -204,6 +205,10 @@ def check_mouths(block, boxes):
         if not check(keep_out, f"mouth of channel {name} has no placement keep-out"):
             continue
         box = keep_out[0]
+        # A hard keep-out joins the macros on both sides of the channel into
+        # one blockage for the tree builder, which then sets the channel's
+        # tree buffers outside the macro row.
+        check(box[4], f"keep-out of channel {name} is a hard blockage, which the tree builder merges with the macros")
         rows = []
         for row in block.getRows():
             row_box = box_microns(block, row.getBBox())
