@@ -185,7 +185,7 @@ ECO_DB := $(FLOW_DIR)/eco/$(TOP).odb
 
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) $(call stamp,flow/eco.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(ECO_DB): $(ROUTE_DB) $(call stamp,flow/eco.tcl flow/drive.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 	@sed -n '1,7p' $(FLOW_DIR)/eco/reports/eco_changes.rpt
 	@grep -c "^violation" $(FLOW_DIR)/eco/reports/drc.rpt || true

@@ -193,6 +193,9 @@ foreach round {1 2} {
 }
 close $drive_report
 set_max_transition 320 [current_design]
+# The swaps leave the estimator's state behind the netlist, and the setup
+# repair stops on that (EST-0104) until the parasitics are estimated again.
+estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -max_passes 5
 
