@@ -579,8 +579,16 @@ if {$step eq "size"} {
   est::set_parasitics_src placement
   set cells_before [placed_cells]
   # Drivers of the nets that miss slew or capacitance on the extraction
-  # take stronger cells of their family first (drive_pass in drive.tcl);
-  # their nets are routed again with the round's others.
+  # take stronger cells of their family first (drive_pass in drive.tcl),
+  # the worst 150 nets in a round; their nets are routed again with the
+  # round's others. A trial on the routed block of the run of e960847
+  # took 437 drivers in one round, and the route of its 1,071 nets stood
+  # at 3,650 markers after its fourth iteration (runs, Soft keep-outs and
+  # register drive).
+  rename electrical_misses electrical_misses_all
+  proc electrical_misses {file} {
+    return [lrange [lsort -stride 2 -index 1 -real -decreasing [electrical_misses_all $file]] 0 299]
+  }
   set drive_changes [drive_pass $reports/electrical.drive$::env(ECO_ROUND).rpt]
   repair_timing -setup -sequence sizeup,vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
       -setup_margin 5 -repair_tns 100 -max_passes 5
