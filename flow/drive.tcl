@@ -185,7 +185,11 @@ proc drive_pass {file} {
       set best $strongest
     }
     if {$best eq ""} continue
-    replace_cell $cell $best
+    # Swapped in the database, not through the resizer, whose swap marks the
+    # nets' parasitics invalid: on global-route parasitics the next repair
+    # then stops on EST-0104, even after the parasitics are estimated again.
+    # The caller estimates the changed nets again.
+    $inst swapMaster [[ord::get_db] findMaster $best]
     lappend changes [format "%s %s -> %s (ratio %.2f)" [get_full_name $cell] $master $best $ratio]
   }
   return $changes

@@ -181,11 +181,7 @@ grt::set_allow_congestion 1
 # from 2,335 to 994 in its first round and 952 in its second, and the
 # capacitance misses from 136 to 116 (runs, Soft keep-outs and register
 # drive). It adds no cell.
-# The pass runs inside an incremental route, which routes the nets of the
-# changed cells again and keeps the estimator's state in step with the
-# netlist; outside one, the setup repair after it stopped on EST-0104.
 set_max_transition 250 [current_design]
-global_route -start_incremental -allow_congestion
 set drive_report [open $reports/drive.groute.rpt w]
 puts $drive_report [format "before: slew violators %d, capacitance violators %d" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -196,7 +192,6 @@ foreach round {1 2} {
   puts $drive_report [join $changes \n]
 }
 close $drive_report
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
 set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 
