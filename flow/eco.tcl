@@ -583,8 +583,8 @@ if {$step eq "size"} {
   # the worst 150 nets in a round; their nets are routed again with the
   # round's others. A trial on the routed block of the run of e960847
   # took 437 drivers in one round, and the route of its 1,071 nets stood
-  # at 3,650 markers after its fourth iteration (runs, Soft keep-outs and
-  # register drive).
+  # at 2,587 markers after its tenth iteration, 70 minutes at 4 threads,
+  # when it was stopped (runs, Soft keep-outs and register drive).
   rename electrical_misses electrical_misses_all
   proc electrical_misses {file} {
     return [lrange [lsort -stride 2 -index 1 -real -decreasing [electrical_misses_all $file]] 0 299]

@@ -193,6 +193,10 @@ foreach round {1 2} {
 }
 close $drive_report
 set_max_transition 320 [current_design]
+# The estimator keeps the swapped cells' nets marked invalid through an
+# estimate on global-route parasitics, and the setup repair then stops on
+# EST-0104; an estimate on placement clears the marks.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -max_passes 5
