@@ -151,13 +151,13 @@ macro-crossings: $(CROSSINGS_DB)
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DB) $(call stamp,flow/clock.tcl flow/drive.tcl flow/timing_summary.tcl flow/regions.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(CTS_DB): $(PLACED_DB) $(call stamp,flow/clock.tcl flow/timing_summary.tcl flow/regions.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/clock.tcl,clock)
 	@cat $(FLOW_DIR)/cts/reports/timing.cts.rpt $(FLOW_DIR)/cts/reports/sram_clock.rpt
 
 groute: $(GROUTE_DB)
 
-$(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl flow/drive.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(GROUTE_DB): $(CTS_DB) $(call stamp,flow/global_route.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/global_route.log
 	@cat $(FLOW_DIR)/groute/reports/timing.groute.rpt $(FLOW_DIR)/groute/reports/timing.repair.rpt
@@ -185,7 +185,7 @@ ECO_DB := $(FLOW_DIR)/eco/$(TOP).odb
 
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) $(call stamp,flow/eco.tcl flow/drive.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
+$(ECO_DB): $(ROUTE_DB) $(call stamp,flow/eco.tcl flow/timing_summary.tcl flow/regions.tcl $(SDC_FILES) $(FLOW_SETUP))
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 	@sed -n '1,7p' $(FLOW_DIR)/eco/reports/eco_changes.rpt
 	@grep -c "^violation" $(FLOW_DIR)/eco/reports/drc.rpt || true

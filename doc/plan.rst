@@ -710,28 +710,19 @@ keeps a setup margin, so that a hold cell does not undo setup:
   allowed;
 * clock tree: setup, then hold with an 8 ps hold margin and a 20 ps setup
   margin, on placement estimates with propagated clocks;
-* clock tree, ahead of the tree: register drive. A scan flop whose output
-  net, measured through the channel mouths, runs 30 um or more takes
-  SDFHx2, 50 um or more SDFHx3 (92 fF of drive against 46 fF, the same
-  clock-pin load);
 * global route: slew, capacitance and long wires on placement estimates
-  before routing, then the clock nets routed alone, then, after the signal
-  nets' global route and on its parasitics, a drive pass and setup. The
-  drive pass gives each logic cell that drives a net with a slew miss
-  (against 250 ps, for the longer detailed routes) or a capacitance miss
-  the weakest cell of its family whose drive covers the miss, in two
-  rounds; placement estimates draw a net straight over the macro row,
-  while its route goes round through the channel mouths. Hold is
+  before routing, then the clock nets routed alone, then setup on
+  global-route parasitics after the signal nets' global route. Hold is
   not repaired here, because the resizer reroutes the whole grid after each
   hold buffer on those parasitics;
 * ECO on the routed block, on its own wires and extraction: first setup
   by Vt swaps alone. Every LVT logic cell on a failing SS path takes its
   SLVT twin, which has the same outline and pins, so no wire moves; a flop
   at either end takes its twin only where hold keeps 15 ps;
-* then up to three sizing rounds, each first the drive pass on the
-  extraction and then setup (5 ps margin, sizing and Vt swaps only, no
-  buffer), each routing again only the nets of cells that moved or changed
-  outline, among the kept wires, and timed on a new extraction;
+* then up to three sizing rounds (setup, 5 ps margin, sizing and Vt swaps
+  only, no buffer), each routing again only the nets of cells that moved
+  or changed outline, among the kept wires, and timed on a new
+  extraction;
 * then hold in rounds on each new extraction: while a scan-enable pin has
   less than 10 ps of hold at SS or FF with ``scan_en`` free, one delay
   cell goes between the ``scan_en`` port and its loads, sized for the
@@ -741,8 +732,7 @@ keeps a setup margin, so that a hold cell does not undo setup:
   with less than 3 ps of hold at SS or FF gets a delay cell in front of
   its pin, where SS setup keeps 20 ps beyond the cell's delay.
 
-The stage adds no buffer for slew, capacitance or setup; it mends them by
-drive alone. A repair with
+The stage adds no buffer for slew, capacitance or setup. A repair with
 buffers, followed by a new route of every signal net, runs only with
 ``ECO_REROUTE=1``; on every run that used it the new route undid the
 repair.

@@ -2,7 +2,6 @@ source flow/setup.tcl
 source flow/timing_summary.tcl
 source flow/regions.tcl
 source flow/scan.tcl
-source flow/drive.tcl
 
 set out $flow_dir/cts
 set reports $out/reports
@@ -39,22 +38,6 @@ proc mean_register_arrival {clock} {
   }
   return [expr {$total / $count}]
 }
-
-# REGISTER DRIVE
-# A scan flop whose output net runs far takes a stronger twin ahead of the
-# tree, so that the tree and the hold repair see it: SDFHx1 drives 46 fF at
-# most, x2 and x3 92 fF, for one and two sites more and the same clock pin
-# load. A net with pins in a channel and outside it leaves through the
-# channel's mouth, so it is measured through the mouth (routed_length in
-# drive.tcl). On the sign-off extraction of the layout before the soft
-# keep-outs, the SS slew limit was missed by 15% of the flop nets of 40 to
-# 60 um by that measure, 22% at 60 to 80 um, 46% at 80 to 100 um and 77%
-# and more from 100 um; the twins below, set on that extraction, took the
-# SS slew misses from 4,568 to 2,335 and the capacitance misses from 202
-# to 136 (runs, Soft keep-outs and register drive).
-set register_drives {30 SDFHx2_ASAP7_75t_L 50 SDFHx3_ASAP7_75t_L}
-
-puts "Register drive: [size_far_registers $block $register_drives]"
 
 # SRAM CLOCK PINS
 # The macros are taken off the clock net while the tree is built, otherwise

@@ -1,7 +1,6 @@
 source flow/setup.tcl
 source flow/timing_summary.tcl
 source flow/regions.tcl
-source flow/drive.tcl
 
 set out $flow_dir/eco
 set reports $out/reports
@@ -578,18 +577,6 @@ if {$step eq "size"} {
   global_route -start_incremental -allow_congestion
   est::set_parasitics_src placement
   set cells_before [placed_cells]
-  # Drivers of the nets that miss slew or capacitance on the extraction
-  # take stronger cells of their family first (drive_pass in drive.tcl),
-  # the worst 150 nets in a round; their nets are routed again with the
-  # round's others. A trial on the routed block of the run of e960847
-  # took 437 drivers in one round, and the route of its 1,071 nets stood
-  # at 2,587 markers after its tenth iteration, 70 minutes at 4 threads,
-  # when it was stopped (runs, Soft keep-outs and register drive).
-  rename electrical_misses electrical_misses_all
-  proc electrical_misses {file} {
-    return [lrange [lsort -stride 2 -index 1 -real -decreasing [electrical_misses_all $file]] 0 299]
-  }
-  set drive_changes [drive_pass $reports/electrical.drive$::env(ECO_ROUND).rpt]
   repair_timing -setup -sequence sizeup,vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
       -setup_margin 5 -repair_tns 100 -max_passes 5
   timing_summary $reports/timing.size$::env(ECO_ROUND).rpt
@@ -632,8 +619,6 @@ if {$step eq "size"} {
 
   set report [open $reports/eco_changes.rpt a]
   puts $report "\nSETUP ROUND $::env(ECO_ROUND): [llength $resized] cells resized, [llength $moved] moved, [dict size $changed] nets routed again"
-  puts $report "drive pass ahead of the setup repair: [llength $drive_changes] cells"
-  puts $report [join $drive_changes \n]
   puts $report [join $resized \n]
   close $report
   set file [open $out/size.count w]

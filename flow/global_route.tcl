@@ -1,6 +1,5 @@
 source flow/setup.tcl
 source flow/regions.tcl
-source flow/drive.tcl
 
 set out $flow_dir/groute
 set reports $out/reports
@@ -168,37 +167,6 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 # reroute of the resizer is then allowed to end with that congestion.
 grt::set_congestion_iterations 0
 grt::set_allow_congestion 1
-
-# DRIVE PASS ON ROUTED ESTIMATES
-# The repair of slew and capacitance above ran on placement estimates,
-# which draw a net straight over the macro row; its routes must go round
-# through the channel mouths, and many come out two to four times longer.
-# Here the drivers of the nets that miss on global-route parasitics take
-# stronger cells (drive_pass in drive.tcl), against a slew limit of 250 ps,
-# since the detailed routes come out longer than the global ones. On the
-# sign-off extraction of the layout before the soft keep-outs, the pass
-# took the SS slew misses left by the register drive of the tree stage
-# from 2,335 to 994 in its first round and 952 in its second, and the
-# capacitance misses from 136 to 116 (runs, Soft keep-outs and register
-# drive). It adds no cell.
-set_max_transition 250 [current_design]
-set drive_report [open $reports/drive.groute.rpt w]
-puts $drive_report [format "before: slew violators %d, capacitance violators %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-foreach round {1 2} {
-  set changes [drive_pass $reports/electrical.drive$round.rpt]
-  puts $drive_report [format "round %d: %d cells; slew violators %d, capacitance violators %d" $round \
-      [llength $changes] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts $drive_report [join $changes \n]
-}
-close $drive_report
-set_max_transition 320 [current_design]
-# The estimator keeps the swapped cells' nets marked invalid through an
-# estimate on global-route parasitics, and the setup repair then stops on
-# EST-0104; an estimate on placement clears the marks.
-estimate_parasitics -placement
-estimate_parasitics -global_routing
-
 repair_timing -setup -repair_tns 100 -max_passes 5
 
 # HOLD

@@ -781,3 +781,33 @@ by ``make signoff SIGNOFF_FLAGS=--record``.
      - 0 markers; DRC clean beyond the stock markers
      - 95,849 placed
      - Routed block kept in the ECO stage
+   * - soft keep-outs, first run
+     - 23e913a, ``make signoff`` from an empty build folder
+     - global route; the route stage was killed by the out-of-memory killer
+     - -1.0 (2 endpoints) at global route after repair
+     - -1.4
+     - FF -12.0 (155) at global route
+     - 0
+     - not run
+     - 95,635 placed at global route
+     - Soft keep-outs and register drive
+   * - register drive and drive passes
+     - a39c577, ``make signoff`` over the tree of the run of f838dd5 (same tree sources)
+     - route stage, stopped unfinished
+     - -8.5 (2 endpoints) at global route after repair
+     - -9.3
+     - FF -9.6 (155) at global route
+     - 0
+     - 4,170 markers after 12 iterations of the route stage, stopped
+     - 95,587 placed at global route
+     - Soft keep-outs and register drive
+   * - soft keep-outs, route and ECO stages
+     - 23e913a, ``make signoff`` over the first run's build folder up to global route
+     - ECO stage, stopped in its first sizing round
+     - -163.9 (752) on the routed block's extraction; -44.6 after 2,963 Vt swaps
+     - -17,117.5
+     - FF -17.5 (97) on the routed block
+     - 0 (first run's global route)
+     - 0 markers after 12 iterations of the route stage
+     - not counted after the ECO stage
+     - Soft keep-outs and register drive

@@ -187,3 +187,22 @@ run's extraction, at 6 threads. It took 20 nets with 93 pins. The guides
 stayed on M1 to M3, the detailed route ended at zero markers with the
 leaves again on M2 and M3, and the worst clock-pin slew at SS went from
 114.5 to 115.5 ps. Not taken.
+
+Record Soft keep-outs and register drive:
+
+- ``electrical_violators.tcl`` writes the flow timer's slew and
+  capacitance violators of a final database and its SS extraction;
+  ``slew_nets_by_driver.py`` groups them by net, driver master and zone,
+  and ``flop_length_bins.py`` gives the share of scan-flop nets that miss,
+  by their length through the channel mouths.
+- ``flop_twins_on_extraction.tcl`` gives the failing scan flops SDFHx2,
+  x3 and x4 in turn on an extraction, wires as they are.
+- ``drive_passes.diff`` is the register drive (tree stage), the drive pass
+  (global-route stage) and the capped drive pass of the ECO sizing rounds,
+  as at a39c577 with the ECO comment of a39c577; it applies to 23e913a
+  with ``git apply``. ``drive_on_extraction.tcl`` runs its procedures on
+  an extraction and needs the diff's flow/drive.tcl in place.
+- ``clock_pin_slew.tcl`` gives the worst slew over all register clock pins
+  at one corner and counts those over 60 ps. On the final layout of
+  2cf6a9c at TT it reads 112.6 ps and 29 pins over, as sign-off did; on
+  the routed block of the run of 23e913a, 55.9 ps and none.

@@ -1,3 +1,4 @@
+# Runs at a39c577 (flow/drive.tcl is in runs/trials/drive_passes.diff).
 # Register drive and drive pass of flow/drive.tcl on an SS extraction, wires
 # as they are: counts before, after the register drive and after each drive
 # round. The final database has no fences, so the channel spans are given.

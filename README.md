@@ -23,7 +23,52 @@ first floorplan's routed layout is in runs/routed.png.
 
 **Release 1.0** is commit b23f704. The block is **not signed off**.
 Open: setup at SS (-14.6 ps on 7 endpoints), clock-pin slew at TT, slew
-and capacitance, and the placed-cell budget.
+and capacitance, and the placed-cell budget, with the figures of the
+sign-off run of 2cf6a9c below.
+
+HEAD's flow has not been signed off. Its stage scripts are those of
+23e913a, which differs from 2cf6a9c in one change of the floorplan: the
+mouth keep-outs are soft blockages (runs, Soft keep-outs and register
+drive). As hard blockages touching the macros on both sides of each
+channel, they joined the macro row into one blockage for the tree builder,
+which set every tree buffer of the channels' gated clocks at the foot of
+the row: the leaves of staging bank 1's read clock ran 70 um up channel C1,
+and the tree's insertion delay rose by 72 ps. The floorplan check now
+fails on a hard keep-out.
+
+The run of 23e913a, HEAD's flow, has reached the ECO stage but no
+sign-off verdict (runs, Soft keep-outs and register drive). `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` started in a clean clone with an empty
+HOME and an empty build folder at 21:31 UTC; its route stage was killed by
+the kernel's out-of-memory killer while two other detailed routes ran
+beside it. The same command then ran again from 01:07 UTC in a new clean
+clone of 23e913a, over a copy of that build folder up to global route, and
+make's content stamps kept synthesis to global route. Its route stage
+reached zero markers after 12 iterations. On the routed block's
+extraction, before the ECO stage:
+
+- clock-pin slew at TT: 55.9 ps at worst over 19,017 register clock pins,
+  none over 60 ps (runs/trials/clock_pin_slew.tcl, an own check; the same
+  script reads 112.6 ps on 29 pins on the final layout of 2cf6a9c, as
+  sign-off did). No channel leaf is among the longest on M2 and M3;
+- SS setup -163.9 ps on 752 endpoints, FF hold -17.5 ps on 97;
+- 4,377 slew and 176 capacitance misses at SS, against 4,754 and 209 on
+  the routed block of e960847.
+
+Its ECO stage took SS setup to -44.6 ps on 29 endpoints with 2,963 Vt
+swaps and to -25.7 ps on 5 on estimates after its first sizing round, and
+was stopped in that round's route to land. This layout has therefore no
+sign-off figure, and the open items above keep those of 2cf6a9c.
+
+A register drive in the tree stage and drive passes in the global-route
+and ECO stages (79d3cd5 to a39c577, kept as runs/trials/drive_passes.diff,
+which applies to 23e913a) gave the drivers of long nets stronger cells
+without adding any. On the sign-off extraction of the 2cf6a9c run, with
+its wires, they took the SS misses from 4,568 slew and 202 capacitance to
+952 and 116. On a layout, the drive pass on global-route parasitics took
+the slew misses against 250 ps from 3,968 to 1,309. But the route stage of
+that layout did not converge (4,170 markers after 12 iterations, 5,602 after six, when it was stopped; the run of 23e913a stood at 63 after six and 0 after 12), so the changes
+were taken out of the flow again.
 
 The last sign-off run is that of 2cf6a9c (runs, Routed block kept in the
 ECO stage). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran in a
@@ -35,14 +80,15 @@ kept them, and make ran the ECO stage and everything after it. The run is
 therefore not one from an empty build folder. Its synthesis, floorplan,
 placement, tree and routes are those of the run of e960847 (runs, Mouth
 keep-outs and the core-reset mend), which ran from an empty build folder.
-HEAD differs from 2cf6a9c in comments of flow/route.tcl, flow/eco.tcl and
-flow/global_route.tcl, which make would take as a change of those
-stages, in the first lines of the ECO stage's change report (2cf6a9c
-wrote "added instances 0" there, though its hold round added 17 delay
-cells, listed further down), and in the README, the plan, runs/ and the
-pending list, which is renewed from the run. The RTL is HEAD's: it holds
-the core-reset mend (9698b5d) and the landing register (2986a33). The
-floorplan holds the mouth keep-outs (e960847).
+HEAD differs from 2cf6a9c in the soft keep-outs (flow/floorplan.tcl) and
+the floorplan check's test for them, in comments of flow/route.tcl,
+flow/eco.tcl and flow/global_route.tcl, which make would take as a change
+of those stages, in the first lines of the ECO stage's change report
+(2cf6a9c wrote "added instances 0" there, though its hold round added 17
+delay cells, listed further down), and in the README, the plan, runs/ and
+the pending list. The RTL is HEAD's: it holds the core-reset mend
+(9698b5d) and the landing register (2986a33). The sign-off run's
+floorplan holds the mouth keep-outs as hard blockages (e960847).
 
 It gave **SIGNOFF FAIL depth_convert (not signed off): 24 passed; failed:
 slack, clocks; open: electrical** (runs/routed_block_kept_signoff.txt,
@@ -95,7 +141,7 @@ Closed:
 - the second floorplan: the macro row from the west core edge with two 20 um
   channels, L2 pins north of the row, clock, reset and scan pins on the east
   edge, a signal blockage on M5 to M7 over every macro, six exclusive
-  fences, and a placement keep-out over the top of each channel mouth; no
+  fences, and a soft placement keep-out over the top of each channel mouth; no
   signal net crosses a macro in the final layout
 - detailed routing: zero markers, DRC clean beyond the stock markers and
   LVS clean in sign-off
@@ -119,15 +165,21 @@ Open, with the figures of the sign-off run of 2cf6a9c:
   the capturing register at 411.5 ps; all the path's logic cells are
   SLVT, and the sizing rounds left it. Listed pending;
 - clock-pin slew at TT: 112.6 ps on 29 pins against 60 ps, on the read
-  registers of staging bank 1, half 0. Their leaf nets run about 70 um up channel C1 on M3,
-  because the global router keeps only non-leaf clock nets on the clock
-  layers (Known weaknesses). Listed pending;
+  registers of staging bank 1, half 0. Their leaf nets run about 70 um up
+  channel C1 on M3 from leaf buffers that the tree builder set at the foot
+  of the row, out of the blockage that the hard keep-outs made of the
+  whole row. HEAD's soft keep-outs bring those trees back into the
+  channels; that has not yet reached a routed, signed-off layout. Listed
+  pending;
 - slew and capacitance: 4,567, 1,563 and 862 slew misses and 202, 203
   and 209 capacitance misses at SS, TT and FF (4,754 slew misses at SS on
   the routed block before the ECO stage). The misses sit on long nets
-  from the channels to the logic north of the row, which the ECO stage
-  cannot buffer on the routed block's wires (Known weaknesses); listed
-  pending;
+  from the channels to the logic north of the row, driven by x1 scan flops
+  and small logic cells and sized on placement estimates, which draw those
+  nets straight over the row. The register drive and drive passes of
+  runs/trials/drive_passes.diff give their drivers the strength for the
+  routed length, but the layout made with them did not route (above).
+  Listed pending;
 - placed cells: 95,849 (87,592 at synthesis) against the plan's budget of
   95,000; listed pending.
 - hold left for the top: the plan keeps 5 ps of hold inside the block for
@@ -289,8 +341,8 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   buffers on the row top did not reduce the slew misses at global route
   (runs, Nets between the zones).
 - The ECO stage keeps the routed block's wires and repairs only by Vt
-  swaps, sizing and delay cells for hold, so a slew or capacitance miss
-  that needs a repeater stays. On the run of 088cd77, 4,570 pins missed
+  swaps, sizing and delay cells for hold, so
+  a slew or capacitance miss that needs a repeater stays. On the run of 088cd77, 4,570 pins missed
   the slew limit at SS, up to 1.5 ns. They sit on long nets from the
   channels to the logic north of the macro row: repair buffers driving
   500 um of wire, and x1 scan flops of staging bank 1 in channel C1 driving
@@ -306,15 +358,28 @@ pins the thread count; two runs at 8 threads came out close but not equal (see K
   or sent the changed nets on detours (runs, Sign-off run with the clock
   wires kept, trial D; ECO route in the kept guides; Vt swap after routing,
   trial G2).
+- Stronger drivers for long nets do not route yet. The register drive
+  and drive passes of runs/trials/drive_passes.diff (2,437 flops to
+  SDFHx2 or SDFHx3 and 727 logic cells to stronger members of their
+  families, no cell added) left the placed density and the global route
+  as they were (no overflow), but the route stage's detailed route fell
+  only slowly (4,170 markers after 12 iterations, 5,602 after six, when it was stopped; the run of 23e913a stood at 63 after six and 0 after 12); the same floorplan and tree
+  without them routed to zero markers after 12 iterations. Where the
+  markers lie was not read. An uncapped drive pass in the ECO stage's
+  sizing round left 1,071 nets whose route stood at 2,587 markers after
+  ten iterations (runs, Soft keep-outs and register drive).
 - The global router keeps a clock net on the clock layers (M4 to M7) only
-  if the net drives no register, so leaf nets take the signal layers. The
-  leaves of staging bank 1's read clock run about 70 um up channel C1 on
-  M3, and clock-pin slew at TT reaches 112.6 ps on 29 read registers
-  against 60 ps. A trial rerouted those leaves on the routed block with the
-  signal layers set to M4 to M7 for an incremental global route
-  (`runs/trials/eco_clock_leaves.diff`). The global route left their guides
-  on M1 to M3, the detailed route put them back on M2 and M3, and the slew
-  stayed at 115.5 ps at SS (runs, Routed block kept in the ECO stage).
+  if the net drives no register, so leaf nets take the signal layers, and
+  a leaf is short only if its buffer stands among its sinks. On the run of
+  e960847 the hard mouth keep-outs made the tree builder set the channels'
+  tree buffers at the foot of the row, and the leaves of staging bank 1's
+  read clock ran about 70 um up channel C1 on M3 (112.6 ps of clock-pin
+  slew at TT on the sign-off run of 2cf6a9c). HEAD's keep-outs are soft,
+  and the floorplan check fails on a hard one. A trial that rerouted those
+  leaves on the routed block with the signal layers set to M4 to M7
+  (`runs/trials/eco_clock_leaves.diff`, on 2cf6a9c) left them on M2 and M3
+  at 115.5 ps at SS (runs, Routed block kept in the ECO stage); the new
+  layout no longer needs it.
 - Up to 78f1fc9, the tree, global-route and final stages and
   `check-targets` read the SDC before their parasitics, so the port
   budgets of the core clock counted from a register that sign-off would
