@@ -33,7 +33,8 @@ drive). As hard blockages touching the macros on both sides of each
 channel, they joined the macro row into one blockage for the tree builder,
 which set every tree buffer of the channels' gated clocks at the foot of
 the row: the leaves of staging bank 1's read clock ran 70 um up channel C1,
-and the tree's insertion delay rose by 72 ps. The floorplan check now
+and the clk register mean after the tree rose by about 70 ps (417.4 to
+488.0 ps at SS). The floorplan check now
 fails on a hard keep-out.
 
 The run of 23e913a, HEAD's flow, has reached the ECO stage but no
