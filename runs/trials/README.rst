@@ -197,6 +197,8 @@ Record Soft keep-outs and register drive:
   by their length through the channel mouths.
 - ``flop_twins_on_extraction.tcl`` gives the failing scan flops SDFHx2,
   x3 and x4 in turn on an extraction, wires as they are.
+- ``ss_extraction_session.tcl`` is the session that these SS scripts
+  share (database, SS views, extraction, then the func SDC).
 - ``drive_passes.diff`` is the register drive (tree stage), the drive pass
   (global-route stage) and the capped drive pass of the ECO sizing rounds,
   as at a39c577 with the ECO comment of a39c577; it applies to 23e913a

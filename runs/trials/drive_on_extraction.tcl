@@ -3,13 +3,8 @@
 # as they are: counts before, after the register drive and after each drive
 # round. The final database has no fences, so the channel spans are given.
 # DB=<final odb> SPEF=<SS spef> openroad -no_init -exit runs/trials/drive_on_extraction.tcl
-source flow/setup.tcl
+source runs/trials/ss_extraction_session.tcl
 source flow/drive.tcl
-read_db $::env(DB)
-read_timing_views {SS}
-read_spef -corner SS $::env(SPEF)
-read_sdc constraints/depth_convert_func.sdc
-set_thread_count 4
 set block [ord::get_db_block]
 proc channel_spans {block} {
   set d [$block getDbUnitsPerMicron]

@@ -1,12 +1,7 @@
 # Failing scan flops given SDFHx2, x3 and x4 in turn on an SS extraction,
 # wires as they are. DB=<final odb> SPEF=<SS spef> openroad -no_init -exit
 # runs/trials/flop_twins_on_extraction.tcl (from the checkout, flow env set)
-source flow/setup.tcl
-read_db $::env(DB)
-read_timing_views {SS}
-read_spef -corner SS $::env(SPEF)
-read_sdc constraints/depth_convert_func.sdc
-set_thread_count 4
+source runs/trials/ss_extraction_session.tcl
 proc counts {tag} {
   puts [format "%s: slew %d cap %d" $tag [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }

@@ -65,12 +65,6 @@ print("driver masters", byfam.most_common(25))
 det=[r[0]/max(r[1],1) for r in rows]
 import statistics
 print("median wire %.0f hpwl %.0f detour ratio median %.2f" % (statistics.median([r[0] for r in rows]), statistics.median([r[1] for r in rows]), statistics.median(det)))
-# where: channel (y<86 and x in channel spans) etc
-def zone(x,y):
-    if y<86 and 18<x<39: return "C0"
-    if y<86 and 72<x<93: return "C1"
-    if y<86 and x<130: return "row"
-    return "north" if y>=86 else "east"
 print("driver zones", collections.Counter(zone(r[4],r[5]) for r in rows))
 print("detour>2", sum(1 for d in det if d>2), "wire>150", sum(1 for r in rows if r[0]>150))
 rows.sort(reverse=True)
@@ -79,7 +73,6 @@ print("zone sets", collections.Counter(r[8] for r in rows).most_common(20))
 fam=lambda r: re.sub(r"_ASAP7.*","",r[3])
 print("flop nets zone sets", collections.Counter(r[8] for r in rows if fam(r).startswith("SDF")).most_common(12))
 print("flop nets fanout", collections.Counter(r[2] for r in rows if fam(r).startswith("SDF")).most_common(12))
-import statistics
 print("flop nets wire median", statistics.median([r[0] for r in rows if fam(r).startswith("SDF")]), "hpwl median", statistics.median([r[1] for r in rows if fam(r).startswith("SDF")]))
 print("single-zone nets", sum(1 for r in rows if "/" not in r[8]), "wire median", statistics.median([r[0] for r in rows if "/" not in r[8]]))
 
