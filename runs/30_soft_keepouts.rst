@@ -189,3 +189,9 @@ Result
   located.
 - Not done: a sign-off run of the soft keep-outs; locating the markers of
   the drive layout's route; a drive change that keeps the route.
+
+Report excerpts of these runs are in ``runs/soft_keepouts_reports.txt``,
+and ``runs/routed_soft_keepouts.png`` is the routed block of the second
+run of 23e913a after its route stage, before the ECO stage (fill and decap
+left out, ``scripts/layout_picture.py`` on a DEF written from the route
+stage's database).

@@ -59,7 +59,9 @@ extraction, before the ECO stage:
 Its ECO stage took SS setup to -44.6 ps on 29 endpoints with 2,963 Vt
 swaps and to -25.7 ps on 5 on estimates after its first sizing round, and
 was stopped in that round's route to land. This layout has therefore no
-sign-off figure, and the open items above keep those of 2cf6a9c.
+sign-off figure, and the open items above keep those of 2cf6a9c. Its
+routed block is runs/routed_soft_keepouts.png, and report excerpts of the
+runs are in runs/soft_keepouts_reports.txt.
 
 A register drive in the tree stage and drive passes in the global-route
 and ECO stages (79d3cd5 to a39c577, kept as runs/trials/drive_passes.diff,
